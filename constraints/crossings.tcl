@@ -18,10 +18,6 @@ set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_reg]
 set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
-# Core to client: only the scan inputs of client chains, which are timed on the core clock in this mode
-set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_core] -to [get_clocks clk_rx]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]
-
 # Management to core: the CONTROL handshake, held while it settles
 set_max_delay -ignore_clock_latency 709 -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]

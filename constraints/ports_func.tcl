@@ -27,12 +27,21 @@ set reg_outputs [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$reg_clock -max 2000 $reg_outputs
 set_output_delay {*}$reg_clock -min 0 $reg_outputs
 
-# Scan ports, which the tester holds still in functional mode. Time them against the core clock at 40% of its
-# period, as in the scan modes, so that every port is constrained. A chain of another domain then starts or
-# ends in a crossing, which is bounded like the others.
-set scan_clock [at_mean_arrival clk_core]
-set scan_delay [expr {0.4 * 709}]
-set_input_delay {*}$scan_clock -max $scan_delay [get_ports scan_in*]
-set_input_delay {*}$scan_clock -min 0 [get_ports scan_in*]
-set_output_delay {*}$scan_clock -max $scan_delay [get_ports scan_out*]
-set_output_delay {*}$scan_clock -min 0 [get_ports scan_out*]
+# Scan ports, which the tester holds still in functional mode. Each chain keeps to one clock domain, and the
+# interface fixes which ports each domain's chains use: time each port on its chain's clock at 40% of that
+# clock's period, as in the scan modes, so that every port is constrained and no chain starts or ends in a
+# crossing.
+foreach {clock period ports} {
+    clk_rx   1551.3 {0 1 2 3 4 5}
+    clk_core 709    {6 7 8 9 10 11 12 13 14}
+    clk_reg  4000   {15}
+} {
+    set scan_clock [at_mean_arrival $clock]
+    set scan_delay [expr {0.4 * $period}]
+    set scan_inputs [get_ports [lmap index $ports { string cat "scan_in\[" $index "\]" }]]
+    set scan_outputs [get_ports [lmap index $ports { string cat "scan_out\[" $index "\]" }]]
+    set_input_delay {*}$scan_clock -max $scan_delay $scan_inputs
+    set_input_delay {*}$scan_clock -min 0 $scan_inputs
+    set_output_delay {*}$scan_clock -max $scan_delay $scan_outputs
+    set_output_delay {*}$scan_clock -min 0 $scan_outputs
+}

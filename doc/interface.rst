@@ -135,6 +135,10 @@ Ports
      - scan
      - scan chain outputs, tied low in the RTL and stitched in the layout
 
+Scan ports 0 to 5 carry the chains of the ``clk_rx`` domain, 6 to 14 those of
+``clk_core`` and 15 that of ``clk_reg``. Each chain's ``scan_out`` has the index
+of its ``scan_in``.
+
 Inputs are sampled on the rising edge of their clock and outputs change after
 it. Every output is driven by a flip-flop.
 

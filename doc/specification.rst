@@ -720,7 +720,12 @@ stitches 16 chains by location after the first global placement. No chain
 crosses a clock domain. Each domain gets chains in proportion to its
 flip-flop count, at least one, and every chain is within 10% of the mean
 length of its domain's chains. No chain ends on the first stage of a
-synchronizer.
+synchronizer. The shares are fixed with the ports: ``scan_in[5:0]`` and
+``scan_out[5:0]`` serve the ``clk_rx`` chains, ``[14:6]`` the ``clk_core``
+chains and ``[15]`` the ``clk_reg`` chain, and within a domain the ports go to
+the chains from west to east. In functional mode each scan port is timed on
+its chain's clock at 40% of that clock's period, so that no chain starts or
+ends in a crossing.
 
 The clock gates are ``ICGx2_ASAP7_75t_L`` cells behind the ``clock_gate``
 wrapper with their test enable on ``scan_en``, so that shift clocks every

@@ -83,25 +83,22 @@ dict for {domain flops} $domains {
     puts "scan_stitch: $domain [llength $flops] scan flops"
 }
 
-# Share the chains among the domains by flop count, at least one each
+# Each domain has its own scan ports, fixed in the interface so that the constraints can time each port on its
+# chain's clock
 set shares {}
-set given 0
-dict for {domain flops} $domains {
-    set share [expr {max(1, int([llength $flops] * $scan_chain_count / double($total)))}]
-    dict set shares $domain $share
-    incr given $share
-}
-while {$given < $scan_chain_count} {
-    set best ""
-    dict for {domain flops} $domains {
-        set load [expr {[llength $flops] / double([dict get $shares $domain])}]
-        if {$best eq "" || $load > $best_load} {
-            set best $domain
-            set best_load $load
-        }
+dict for {domain ports} $scan_chain_ports {
+    if {![dict exists $domains $domain]} {
+        error "scan_stitch: no scan flops on $domain, which has scan ports $ports"
     }
-    dict incr shares $best
-    incr given
+    dict set shares $domain [llength $ports]
+}
+dict for {domain flops} $domains {
+    if {![dict exists $shares $domain]} {
+        error "scan_stitch: [llength $flops] scan flops on $domain, which has no scan ports"
+    }
+}
+if {[tcl::mathop::+ {*}[dict values $shares]] != $scan_chain_count} {
+    error "scan_stitch: the domains' scan ports are not the $scan_chain_count chains"
 }
 
 # Cut each domain into vertical strips of equal count, and run each chain in a serpentine up its strip
@@ -134,24 +131,40 @@ foreach index [lsearch -all $chains *] {
     lset chains $index [list $domain [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]]
 }
 
-# Give the chains the scan ports from west to east, in the order of their strips
-set scan_ins [lsort -integer -index 1 [lmap bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} continue
-    list $bterm [[$bterm getBBox] xMin]
-}]]
-set chains [lsort -integer -index 2 [lmap chain $chains { list {*}$chain [lindex [[lindex $chain 1 0] getLocation] 0] }]]
-if {[llength $scan_ins] != [llength $chains]} {
-    error "scan_stitch: [llength $scan_ins] scan inputs for [llength $chains] chains"
+# Give each domain's chains its scan ports, from west to east in the order of their strips
+set paired {}
+dict for {domain ports} $scan_chain_ports {
+    set pins [lsort -integer -index 1 [lmap index $ports {
+        set bterm [$block findBTerm "scan_in\[$index\]"]
+        if {$bterm eq "NULL"} {
+            error "scan_stitch: no port scan_in\[$index\]"
+        }
+        list $bterm [[$bterm getBBox] xMin]
+    }]]
+    set own [lsort -integer -index 2 [lmap chain $chains {
+        if {[lindex $chain 0] ne $domain} continue
+        list {*}$chain [lindex [[lindex $chain 1 0] getLocation] 0]
+    }]]
+    foreach chain $own pin $pins {
+        lappend paired $chain $pin
+    }
 }
 
 # Stitch: scan input, each flop's QN into the next one's SI, last QN into the scan output's buffer
 set chain_report {}
-foreach chain $chains entry $scan_ins {
+foreach {chain entry} $paired {
     lassign $chain domain order
     set scan_in [lindex $entry 0]
     set name [$scan_in getName]
     set scan_out [$block findBTerm [string map {scan_in scan_out} $name]]
-    [[lindex $order 0] findITerm SI] connect [$scan_in getNet]
+    # A buffer at the chain's first flop takes the port's net, so that hold repair can pad the link behind it
+    set in_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
+    set in_net [odb::dbNet_create $block "${name}_buffered"]
+    [$in_buffer findITerm A] connect [$scan_in getNet]
+    [$in_buffer findITerm Y] connect $in_net
+    $in_buffer setLocation {*}[[lindex $order 0] getLocation]
+    $in_buffer setPlacementStatus PLACED
+    [[lindex $order 0] findITerm SI] connect $in_net
     for {set i 1} {$i < [llength $order]} {incr i} {
         [[lindex $order $i] findITerm SI] connect [[[lindex $order $i-1] findITerm QN] getNet]
     }
