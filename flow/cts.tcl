@@ -133,6 +133,68 @@ foreach side {west east} sign {-1 1} {
     }
 }
 
+proc quadrant_of {inst} {
+    lassign [center $inst] x y
+    list [expr {$x < $::center_x ? "west" : "east"}] [expr {$y < $::center_y ? "south" : "north"}]
+}
+
+# Clone each core clock gate whose registers lie in several quadrants: the gate keeps its largest group, and
+# each other quadrant gets a copy of the gate, with the same enables, at the center of its registers there.
+# The gate's subtree then stays within one quadrant, under that quadrant's tap, as the plan draws the trunk.
+# A lane's deskew registers spread over up to 135 um, and the packer's 2,067 over 90 x 84 um, which made
+# their subtrees the latest by 180 ps on the first clock-tree run.
+set gates {}
+foreach iterm [$center_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set clone_count 0
+set clone_of {}
+foreach gate $gates {
+    set by_quadrant {}
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+            dict lappend by_quadrant [quadrant_of [$sink getInst]] $sink
+        }
+    }
+    if {[dict size $by_quadrant] < 2} continue
+    set sizes [lsort -integer -decreasing -stride 2 -index 1 [dict map {quadrant sinks} $by_quadrant { llength $sinks }]]
+    set kept [lindex $sizes 0]
+    dict for {quadrant sinks} $by_quadrant {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $sinks {
+            lassign [center [$sink getInst]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {round($sum_x / [llength $sinks] * $dbu)}]
+        set y [expr {round($sum_y / [llength $sinks] * $dbu)}]
+        if {$quadrant eq $kept} {
+            $gate setLocation $x $y
+            continue
+        }
+        set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_[join $quadrant {}]"]
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set gated [odb::dbNet_create $block "[$gate getName]_[join $quadrant {}]_gclk"]
+        $gated setSigType CLOCK
+        [$clone findITerm GCLK] connect $gated
+        dict set clone_of [$gated getName] [[[$gate findITerm GCLK] getNet] getName]
+        foreach sink $sinks {
+            $sink disconnect
+            $sink connect $gated
+        }
+        incr clone_count
+    }
+}
+puts "cts: [llength $gates] core clock gates, $clone_count copies for their other quadrants"
+
 # Hang each sink of the core clock on the tap of its quadrant
 foreach iterm [$center_net getITerms] {
     set inst [$iterm getInst]
@@ -267,7 +329,11 @@ foreach entry $memory_clocks {
         if {!$side_match || [$data getNet] eq "NULL"} continue
         foreach register [interface_registers $data] {
             set leaf [[$register findITerm CLK] getNet]
-            if {[clock_source $leaf] eq $original} {
+            set source [clock_source $leaf]
+            if {[dict exists $clone_of [$source getName]]} {
+                set source [$block findNet [dict get $clone_of [$source getName]]]
+            }
+            if {$source eq $original} {
                 dict incr votes [$leaf getName]
             }
         }

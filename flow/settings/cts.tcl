@@ -15,5 +15,5 @@ set balance_tolerance 5
 
 # Repair after the tree, in ps
 set setup_margin 0.0
-set hold_margin 10.0
+set hold_margin 5.0
 set slvt_share_limit 0.35
