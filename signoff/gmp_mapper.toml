@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/gmp_mapper.v"
-def = "build/flow/final/gmp_mapper.def"
-gds = "build/flow/final/gmp_mapper.gds"
+def = "build/backend/final/gmp_mapper.def"
+gds = "build/backend/final/gmp_mapper.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,45 @@
+# Global and detailed routing of gmp_mapper
+
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/settings/route.tcl
+define_mode_scenes {func shift capture}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route on the gcell grid; overflow stops the stage
+global_route -guide_file $reports/route.guide -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_scenes route-global
+
+# Repair on the global routes: slew and load, setup in the functional mode, then hold in each mode, the
+# functional mode last, since repair keeps to the scenes of the mode of commands
+set area_before [cell_area]
+global_route -start_incremental
+set_mode func
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+foreach mode {shift capture func} {
+    set_mode $mode
+    repair_timing -hold -hold_margin $hold_margin
+}
+set_mode func
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_scenes route-repaired
+puts "route: repair at global route added [format %.1f [expr {[cell_area] - $area_before}]] um2 to [format %.1f [cell_area]] um2"
+
+# Fill the rows, then route in detail
+filler_placement $fill_cells
+global_connect
+check_placement
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer $top_signal_layer -verbose 1
+check_antennas -report_file $reports/antenna.rpt
+
+write_db $::env(STAGE_OUTPUT)
+write_def [file rootname $::env(STAGE_OUTPUT)].def
+write_verilog [file rootname $::env(STAGE_OUTPUT)].v
+puts "route: saved $::env(STAGE_OUTPUT)"
