@@ -12,9 +12,12 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 
 # Simulator for the project's own bench runs, four-state
 SIMULATE := poppy sim --timescale 1ns/1ps --threads 1 --cache build/sim/cache
 
+# Options the simulator needs for layout netlists: the cells' models run without their timing
+SIMULATE_NETLIST_OPTIONS := -nospecify --build-threads 2
+
 # Equivalence of the last layout netlist with the RTL
-EQUIVALENCE_NETLIST ?= $(CTS_DB:.odb=.v)
+EQUIVALENCE_NETLIST ?= $(FINAL_NETLIST)
 
 .PHONY: eqcheck
-eqcheck: cts
+eqcheck: final
 	bash tools/eqcheck.sh $(EQUIVALENCE_NETLIST) $(FLOW_BUILD)/synth/stages $(PLATFORM_DIR)/lib/NLDM $(RTL_FILES)
