@@ -6,9 +6,9 @@ SIGNOFF_THREADS ?= 4
 include flow/flow.mk
 include flow/backend.mk
 
-.PHONY: all bench sim units model model-check early signoff ci picture
+.PHONY: all bench sim units model model-check early signoff ci picture reset-x reset-x-faults scan-shift scan-shift-faults
 
-all: place
+all: gds
 
 # Sign-off groups that need only the sources
 bench:
@@ -37,8 +37,32 @@ model-check:
 early: $(PLACE_DEF)
 	signoff run $(CONFIG) --early $(PLACE_DEF) -j $(SIGNOFF_THREADS) --out build/signoff/early
 
-# Whole sign-off, outside CI
-signoff: place
+# Outputs known after reset, on the final netlist
+RESET_X_NETLIST ?= $(FINAL_NETLIST)
+NETLIST_SIM_ENV = SIMULATE="$(SIMULATE)" SIMULATE_NETLIST_OPTIONS="$(SIMULATE_NETLIST_OPTIONS)" PLATFORM_DIR=$(PLATFORM_DIR)
+
+reset-x: $(RESET_X_NETLIST)
+	$(NETLIST_SIM_ENV) python3 scripts/reset_x.py $(RESET_X_NETLIST)
+
+# The same check on planted faults, each of which must fail
+reset-x-faults: $(RESET_X_NETLIST)
+	for fault in cut-register held-reset; do \
+	  ! $(NETLIST_SIM_ENV) python3 scripts/reset_x.py $(RESET_X_NETLIST) --plant $$fault || exit 1; \
+	done
+
+# Scan shift through every chain of the final netlist, and the same check on planted faults
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAINS ?= $(FLOW_BUILD)/reports/scan_chains.txt
+
+scan-shift: $(SCAN_NETLIST)
+	$(NETLIST_SIM_ENV) python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --cell-models $(PLATFORM_DIR)/verilog/stdcell
+
+scan-shift-faults: $(SCAN_NETLIST)
+	$(NETLIST_SIM_ENV) bash tests/scan_shift_bad/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(PLATFORM_DIR)/verilog/stdcell
+
+# Whole sign-off and the project's own checks, outside CI
+signoff: gds
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS)
 
 # What CI runs on every landing

@@ -28,13 +28,22 @@ step bench make bench
 step units make units
 step model make model-check
 
-# Layout at full size as far as the flow goes
+# Layout at full size through detailed routing, the ECO and the GDS
 step flow make place
 step floorplan-check make check-floorplan
 step clock-tree make cts
 step clock-tree-slack python3 scripts/check_stage_slack.py build/backend/logs/cts.log signoff/pending
+step routing make gds
+step router-violations python3 scripts/check_route.py build/backend/reports signoff/pending
+step routed-slack python3 scripts/check_stage_slack.py build/backend/logs/eco.log signoff/pending
 step early make early
 step equivalence make eqcheck
+
+# Own gate-level checks on the final netlist, and their planted faults
+step reset-x make reset-x
+step reset-x-faults make reset-x-faults
+step scan-shift make scan-shift
+step scan-shift-faults make scan-shift-faults
 
 echo "ci: missed:${missed:- none}"
 echo "$passed passed, $failed failed"
