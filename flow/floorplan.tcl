@@ -307,24 +307,24 @@ foreach inst $store_insts {
 if {[dict size $banks] != 2} {
     error "floorplan: the payload store has [dict size $banks] banks, two expected"
 }
-# Keep both columns unmirrored, with their pins on the west edge: in the mirrored column the router left 860 to
-# 1,500 violations between the pins and the memory's own M4 rails, on the track and off it, while the unmirrored
-# column routed clean. Move each column so that its pins' middle lies on an M5 track, since the router reaches
-# each 24 nm pin through a via from M5.
+# Keep both columns unmirrored, with their pins on the west edge, and put the middle of each column's pins
+# halfway between two M5 tracks, where the router enters the 24 nm pins on M4 from outside. On trial routes a
+# pin column on an M5 track (within 4 nm) left 860 to 1,500 router violations against the memory's own M4
+# rails, mirrored or not, while a column 20 nm off the track routed clean.
 set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set m5_tracks [$m5_grid getGridX]
 set m5_origin [microns [lindex $m5_tracks 0]]
 set m5_pitch [microns [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]]
-proc on_m5_track {x pin_offset} {
+proc between_m5_tracks {x pin_offset} {
     set pin [expr {$x + $pin_offset}]
-    set track [expr {$::m5_origin + round(($pin - $::m5_origin) / $::m5_pitch) * $::m5_pitch}]
-    expr {round(($x + $track - $pin) * 1000) / 1000.0}
+    set middle [expr {$::m5_origin + (floor(($pin - $::m5_origin) / $::m5_pitch) + 0.5) * $::m5_pitch}]
+    expr {round(($x + $middle - $pin) * 1000) / 1000.0}
 }
 set column 0
 foreach bank [lsort [dict keys $banks]] {
     set x [expr {$store_lx + $column * ($store_macro_width + $store_channel)}]
     set orientation R0
-    set x [on_m5_track $x 0.012]
+    set x [between_m5_tracks $x 0.012]
     set level 0
     foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $banks $bank]] {
         place_macro -macro_name [$inst getName] -location [list $x [expr {$store_ly + $level * $store_macro_height}]] \
