@@ -25,12 +25,13 @@ foreach bterm [$block getBTerms] {
 # Stitch the scan chains by location
 source [file dirname [info script]]/scan_stitch.tcl
 
-# Repair slew, capacitance and fanout. Free the shift enable meanwhile, because the repair leaves the nets of
-# ports under case analysis unbuffered, and the shift enable reaches every flop.
+# Buffer every input port, then repair slew, capacitance and fanout. Free the test controls meanwhile, because
+# both steps leave the nets of ports under case analysis unbuffered, and the shift enable reaches every flop.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "place: design repaired"
 
 # Repair setup on ideal clocks, and legalize

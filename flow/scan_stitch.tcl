@@ -157,9 +157,11 @@ foreach {chain entry} $paired {
     set scan_in [lindex $entry 0]
     set name [$scan_in getName]
     set scan_out [$block findBTerm [string map {scan_in scan_out} $name]]
-    # A buffer at the chain's first flop takes the port's net, so that hold repair can pad the link behind it
-    set in_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
-    set in_net [odb::dbNet_create $block "${name}_buffered"]
+    # A buffer at the chain's first flop takes the port's net, so that hold repair can pad the link behind it.
+    # The new cells and nets are named without brackets, which parasitics files read as bus bits.
+    set index [string trim [string range $name [string first \[ $name] end] {[]}]
+    set in_buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_in_buffer_$index"]
+    set in_net [odb::dbNet_create $block "scan_in_buffered_$index"]
     [$in_buffer findITerm A] connect [$scan_in getNet]
     [$in_buffer findITerm Y] connect $in_net
     $in_buffer setLocation {*}[[lindex $order 0] getLocation]
@@ -177,7 +179,7 @@ foreach {chain entry} $paired {
         if {$driver ne ""} {
             $driver disconnect
         }
-        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "[$scan_out getName]_buffer"]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
         [$buffer findITerm A] connect $tail_net
         [$buffer findITerm Y] connect $out_net
         $buffer setLocation {*}[[lindex $order end] getLocation]
