@@ -312,8 +312,17 @@ proc interface_registers {iterm} {
 
 # Hang each memory clock pin on the leaf that clocks most of its interface registers in its own tree: the
 # write registers for the write clock, the address and read data registers for the read clock
+proc driver_of_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "cts: [$net getName] has no driver"
+}
 set sides {wclk {wen_in waddr_in* wdata_in*} rclk {ren_in raddr_in* rdata_out*}}
 set hung 0
+set memory_buffers {}
 foreach entry $memory_clocks {
     lassign $entry iterm original
     set inst [$iterm getInst]
@@ -341,10 +350,30 @@ foreach entry $memory_clocks {
     if {![dict size $votes]} {
         error "cts: no interface register of [$inst getName]/[[$iterm getMTerm] getName] found on its clock"
     }
-    $iterm connect [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]]
+    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]]
+
+    # Drive the pin from a buffer of its own on the leaf's parent net, beside the memory, so that its arrival
+    # stays the leaf's. Hung on the leaf itself, a store leaf with four memory clock pins had a clock slew of
+    # 184 ps at TT on the first sign-off run.
+    set leaf_driver [driver_of_net $leaf]
+    set parent [[$leaf_driver findITerm A] getNet]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    set x [expr {$x < [lindex [center $inst] 0] ? $x - 1.5 : $x + 1.5}]
+    set buffer [odb::dbInst_create $block [$db findMaster $memory_clock_buffer] "memory_clock_$hung"]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block "memory_clock_${hung}_net"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $branch
+    $iterm connect $branch
+    lappend memory_buffers $buffer
     incr hung
 }
-puts "cts: $hung memory clock pins hung on the leaves of their interface registers"
+puts "cts: $hung memory clock pins hung on buffers beside the leaves of their interface registers"
+detailed_placement
 estimate_parasitics -placement
 
 # Standard-cell area in um2

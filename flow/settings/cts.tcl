@@ -9,6 +9,9 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_pitch 75.0
 
+# Buffer that drives each memory clock pin
+set memory_clock_buffer BUFx6f_ASAP7_75t_L
+
 # Sizes tried on the last root delay buffer to bring the tree means together
 set root_trim_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set balance_tolerance 5
