@@ -589,8 +589,10 @@ A channel east of each column holds that column's reorder stage, and the input
 registers line the west edge in a strip of their own.
 
 The east part holds the final reorder stage and the packer next to the bank,
-the payload store in the middle as two columns of two 128x64 macros facing a
-channel that holds both store ports, the GMP engine beside the store, and the
+the payload store in the middle as two columns of two 128x64 macros, both
+unmirrored with their pins on the west edge, so that the west column faces
+logic west of the store and the east column faces the channel between the
+columns, the GMP engine beside the store, and the
 placer between the store and the east edge. The east output registers sit
 within 10 um of their pins. The register file sits in the northeast corner
 under the ``reg_*`` pins.
@@ -655,7 +657,10 @@ for the payload store, as at 70% utilization. The placed figures are in the
 run records.
 
 Macros are placed by script from the tile arithmetic, on the manufacturing
-grid, with halos and with their pin edges facing logic. Soft blockages keep
+grid, with halos and with their pin edges facing logic. The 128x64 pins are
+24 nm wide on M4, and a pin column must stand halfway between two M5 tracks:
+on a track, the router left over a thousand violations against the macro's own
+M4 rails, mirrored or not (run 6). The deskew macros route clean as placed. Soft blockages keep
 the placer from packing the channel mouths. Signal routing uses M1 to M7.
 
 Power grid

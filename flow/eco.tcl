@@ -9,7 +9,7 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 
 # Extract the routed wires and hand them to the timer
 proc extract_and_time {label} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -allow_connection_faults
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     set spef [file join $::reports $label.spef]
     write_spef $spef
     read_spef $spef

@@ -162,12 +162,26 @@ check channel_mouths {
         "[llength $blockages] soft blockages, $channels facing pairs, [llength $missing] channels without one [lrange $missing 0 1]"
 }
 
-# Macro orientation: memories in facing pairs, the west one mirrored, so that both pin edges face the channel
+# Macro orientation: deskew memories in facing pairs, the west one mirrored, so that both pin edges face the
+# channel; store memories unmirrored, their pins halfway between two M5 tracks
 check macro_orientation {
     set bad {}
     set least_gap [expr {round(2 * $macro_halo_x * $dbu)}]
+    set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+    set m5_origin [lindex $m5_tracks 0]
+    set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
     foreach inst $macros {
         set box [$inst getBBox]
+        if {[[$inst getMaster] getName] eq $store_macro} {
+            set pin_middle [expr {[$box xMin] + round(0.012 * $dbu)}]
+            set offset [expr {($pin_middle - $m5_origin) % $m5_pitch}]
+            if {[$inst getOrient] ne "R0"} {
+                lappend bad "[$inst getName] [$inst getOrient]"
+            } elseif {abs($offset - $m5_pitch / 2.0) > 0.003 * $dbu} {
+                lappend bad "[$inst getName] pins [format %.3f [um $offset]] um past an M5 track"
+            }
+            continue
+        }
         set orient [$inst getOrient]
         if {$orient ni {R0 MY}} {
             lappend bad "[$inst getName] $orient"
@@ -191,7 +205,7 @@ check macro_orientation {
             lappend bad "[$inst getName] is [format %.2f [um $partner_gap]] um from [$partner getName]"
         }
     }
-    verdict macro_orientation [expr {![llength $bad]}] "[llength $macros] macros in facing pairs [join [lrange $bad 0 3] {, }]"
+    verdict macro_orientation [expr {![llength $bad]}] "[llength $macros] macros [join [lrange $bad 0 3] {, }]"
 }
 
 # Lane tiles: facing deskew pairs with one channel width, abutting in columns of one height but for one short column
