@@ -6,7 +6,7 @@ SIGNOFF_THREADS ?= 4
 include flow/flow.mk
 include flow/backend.mk
 
-.PHONY: all bench sim units model model-check early signoff ci picture reset-x reset-x-faults scan-shift scan-shift-faults
+.PHONY: all bench sim units model model-check early signoff ci picture reset-x reset-x-faults scan-shift scan-shift-faults timing-report
 
 all: gds
 
@@ -61,9 +61,21 @@ scan-shift: $(SCAN_NETLIST)
 scan-shift-faults: $(SCAN_NETLIST)
 	$(NETLIST_SIM_ENV) bash tests/scan_shift_bad/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(PLATFORM_DIR)/verilog/stdcell
 
+# Timing, hold buffers, clock trees and cell mix at every mode and corner, TT included; status 2 is a missed
+# limit, which check_timing_report.py holds against the open items
+TIMING_DB ?= $(FINAL_DB)
+TIMING_REPORT ?= $(BACKEND_BUILD)/reports/timing_$(basename $(notdir $(TIMING_DB))).rpt
+
+timing-report: $(TIMING_DB)
+	rm -f $(TIMING_REPORT)
+	status=0; PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(FLOW_THREADS) STAGE_INPUT=$(TIMING_DB) REPORT=$(TIMING_REPORT) \
+	  $(LAYOUT) scripts/timing_report.tcl || status=$$?; [ $$status -eq 0 ] || [ $$status -eq 2 ]
+	python3 scripts/check_timing_report.py $(TIMING_REPORT) signoff/pending
+
 # Whole sign-off and the project's own checks, outside CI
 signoff: gds
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS)
+	$(MAKE) timing-report scan-shift reset-x
 
 # What CI runs on every landing
 ci:

@@ -44,6 +44,7 @@ step reset-x make reset-x
 step reset-x-faults make reset-x-faults
 step scan-shift make scan-shift
 step scan-shift-faults make scan-shift-faults
+step timing-report make timing-report
 
 echo "ci: missed:${missed:- none}"
 echo "$passed passed, $failed failed"

@@ -1,0 +1,406 @@
+# Timing and area report
+
+# The exit status is 0 when every limit is met and 2 when one is missed. It is 1 when a figure can't be
+# computed, such as a missing library, database or scene, or an empty or infinite result, and the report
+# then names it. A command that fails outside these checks also ends the run with 1, before the report.
+
+set platform $::env(PLATFORM_DIR)
+set report_file $::env(REPORT)
+file mkdir [file dirname $report_file]
+set constraints [file join [file dirname [file dirname [file normalize [info script]]]] constraints]
+set modes {func shift capture}
+set corners {SS TT FF}
+set_thread_count $::env(NUM_THREADS)
+set started [clock seconds]
+
+# Report lines, printed as they come and written at the end
+set report_lines {}
+set missing {}
+proc report_line {{text ""}} {
+    lappend ::report_lines $text
+    puts $text
+}
+
+proc write_report {} {
+    set out [open $::report_file w]
+    puts $out [join $::report_lines \n]
+    close $out
+}
+
+proc give_up {cause} {
+    report_line "Not computed: $cause"
+    write_report
+    puts "timing_report: stopped, $cause"
+    exit 1
+}
+
+# Format a figure, or list it as missing where it is empty, not a number or unbounded
+proc figure {value format what} {
+    if {![string is double -strict $value] || [string match -nocase *nan* $value] || abs($value) > 1e20} {
+        lappend ::missing $what
+        return "n/a"
+    }
+    format $format $value
+}
+
+# Find the standard cells of all three flavours at each corner, and the memories' typical views, which the
+# constraints derate for every corner
+set lib_dir $platform/lib/NLDM
+set corner_libraries {}
+set library_files {}
+foreach corner $corners {
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2\[12\]*.lib.gz]]
+            if {![llength $found]} {
+                give_up "no $group $vt library at $corner in $lib_dir"
+            }
+            dict lappend corner_libraries $corner [lindex $found 0]
+            lappend library_files [lindex $found 0]
+        }
+    }
+    dict lappend corner_libraries $corner $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+    lappend library_files $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+}
+foreach memory {fakeregfile_32x46 fakeregfile_128x64} {
+    lappend library_files $lib_dir/$memory.lib
+    foreach corner $corners {
+        dict lappend corner_libraries $corner $memory
+    }
+}
+foreach file $library_files {
+    if {![file readable $file]} {
+        give_up "no library $file"
+    }
+}
+if {![file readable $::env(STAGE_INPUT)]} {
+    give_up "no database $::env(STAGE_INPUT)"
+}
+
+# Read the libraries and the database
+foreach file $library_files {
+    read_liberty $file
+}
+puts "timing_report: read [llength $library_files] libraries"
+read_db $::env(STAGE_INPUT)
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+report_line "Database: $::env(STAGE_INPUT)"
+
+# Define a scene for each mode at each corner. The port budgets count from the registers' mean clock
+# arrival, which is found only once the scenes and the parasitics exist, so the constraints are read again
+# after them.
+set ::clock_tree_built 1
+foreach mode $modes {
+    read_sdc -mode $mode $constraints/$mode.sdc
+    foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner]
+    }
+}
+
+# Extract the routed wires, or estimate them from the placement before routing
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    set spef_file [file rootname $report_file].spef
+    define_process_corner -ext_model_index 0 X
+    if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+        give_up "extraction of the routed wires failed ($message)"
+    }
+    write_spef $spef_file
+    read_spef $spef_file
+    report_line "Parasitics: extracted from the routed wires ($spef_file)"
+} else {
+    estimate_parasitics -placement
+    report_line "Parasitics: estimated from the placement"
+}
+foreach mode $modes {
+    read_sdc -mode $mode $constraints/$mode.sdc
+}
+puts "timing_report: [llength $modes] modes at [llength $corners] corners ready"
+
+# Count the endpoints that miss hold in one scene, each once over all path groups. An empty result means
+# that a violating line was not understood.
+proc hold_failures {scene} {
+    with_output_to_variable text {
+        report_checks -path_delay min -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max 0 -format end -digits 3 -no_line_splits
+    }
+    set failing {}
+    set violations 0
+    foreach line [split $text \n] {
+        if {[string match {*(VIOLATED)*} $line]} {
+            incr violations
+            if {[regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+-[0-9.]+ \(VIOLATED\)$} $line -> endpoint]} {
+                dict set failing $endpoint 1
+            } else {
+                return ""
+            }
+        }
+    }
+    dict size $failing
+}
+
+# Time every scene
+report_line
+report_line "Timing by mode and corner (ps)"
+report_line [format "%-8s %-6s %12s %11s %12s %11s %13s" mode corner "setup slack" "setup TNS" "hold slack" "hold TNS" "hold failures"]
+set worst_setup 1e30
+set worst_hold 1e30
+foreach mode $modes {
+    foreach corner $corners {
+        set scene ${mode}_$corner
+        if {[catch {
+            list [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+                [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene] [hold_failures $scene]
+        } values]} {
+            puts "timing_report: $scene not timed: $values"
+            set values {{} {} {} {} {}}
+        }
+        lassign $values setup setup_tns hold hold_tns failures
+        set setup_text [figure $setup %.1f "$scene setup slack"]
+        set hold_text [figure $hold %.1f "$scene hold slack"]
+        set worst_setup [expr {$setup_text eq "n/a" ? -1e30 : min($worst_setup, $setup)}]
+        set worst_hold [expr {$hold_text eq "n/a" ? -1e30 : min($worst_hold, $hold)}]
+        report_line [format "%-8s %-6s %12s %11s %12s %11s %13s" $mode $corner $setup_text \
+            [figure $setup_tns %.1f "$scene setup TNS"] $hold_text \
+            [figure $hold_tns %.1f "$scene hold TNS"] [figure $failures %.0f "$scene hold failures"]]
+    }
+}
+
+# Sum the standard cells, fill, decaps and taps aside, with the hold buffers and flavours among them, and
+# the macros
+set cell_count 0
+set cell_area 0.0
+set hold_count 0
+set hold_area 0.0
+set macro_count 0
+set macro_area 0.0
+set macro_names {}
+set flavours {L 0 R 0 SL 0 other 0}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        incr macro_count
+        set macro_area [expr {$macro_area + $area}]
+        dict set macro_names [string map {\\ {}} [$inst getName]] 1
+        continue
+    }
+    set name [$master getName]
+    if {![string match CORE* [$master getType]] || [string match FILLER* $name] || [string match DECAP* $name] \
+            || [string match TAPCELL* $name]} {
+        continue
+    }
+    incr cell_count
+    set cell_area [expr {$cell_area + $area}]
+    set flavour other
+    regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour
+    dict incr flavours $flavour
+    if {[string match hold* [$inst getName]]} {
+        incr hold_count
+        set hold_area [expr {$hold_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+set hold_share [expr {$cell_area > 0 ? 100.0 * $hold_area / $cell_area : ""}]
+set utilization [expr {$core_area > 0 ? 100.0 * ($cell_area + $macro_area) / $core_area : ""}]
+set slvt_share [expr {$cell_count > 0 ? 100.0 * [dict get $flavours SL] / $cell_count : ""}]
+
+# Hold buffers
+set hold_share_text [figure $hold_share %.2f "hold-buffer area share"]
+report_line
+report_line "Hold buffers (instances named hold*)"
+report_line [format "%-28s %12d" "hold buffers" $hold_count]
+report_line [format "%-28s %12.1f" "hold buffer area (um2)" $hold_area]
+report_line [format "%-28s %12.1f" "standard-cell area (um2)" $cell_area]
+report_line [format "%-28s %12s" "area share (%)" $hold_share_text]
+
+# Utilization
+set utilization_text [figure $utilization %.2f "utilization"]
+report_line
+report_line "Utilization"
+report_line [format "%-28s %12.1f" "core area (um2)" $core_area]
+report_line [format "%-28s %12.1f" "standard cells (um2)" $cell_area]
+report_line [format "%-28s %12.1f" "macros (um2, $macro_count)" $macro_area]
+report_line [format "%-28s %12s" "utilization (%)" $utilization_text]
+
+# Threshold flavours by cell count
+set slvt_share_text [figure $slvt_share %.2f "SLVT share"]
+report_line
+report_line "Threshold flavours"
+report_line [format "%-10s %8s %9s" flavour cells "share (%)"]
+foreach {flavour label} {L LVT R RVT SL SLVT other other} {
+    set count [dict get $flavours $flavour]
+    report_line [format "%-10s %8d %9s" $label $count [figure [expr {$cell_count ? 100.0 * $count / $cell_count : ""}] %.2f "$label share"]]
+}
+report_line [format "%-10s %8d" total $cell_count]
+
+# Register clock pins of a clock in the mode of commands, by name; the memories are no sinks of the trees
+proc register_pins {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {![dict exists $::macro_names [get_full_name [get_property $pin instance]]]} {
+            dict set pins [get_full_name $pin] $pin
+        }
+    }
+    return $pins
+}
+
+# Follow a clock port through buffers, inverters and clock gates to the register clock pins it reaches
+proc tree_pins {port registers} {
+    set found {}
+    set seen {}
+    set pending [list [[$::block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set inst_name [string map {\\ {}} [$inst getName]]
+            set name $inst_name/[[$iterm getMTerm] getName]
+            if {[dict exists $registers $name]} {
+                dict set found $name [dict get $registers $name]
+                continue
+            }
+            if {[dict exists $::register_cells $inst_name] || [[$inst getMaster] isBlock]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Clock arrival at a pin in one scene, midway between early and late arrival of the rising edge
+proc arrival {pin clock scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {[regexp [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock] $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+# Find each register's clock port: its functional clock's, and in the scan modes the port whose tree
+# reaches it. Each group of a mode lists its clock and its registers by name.
+set clock_ports {clk_core clk_rx clk_reg}
+set register_cells {}
+foreach cell [all_registers -cells] {
+    dict set register_cells [get_full_name $cell] 1
+}
+set groups {}
+set sources {}
+foreach mode $modes {
+    set_mode $mode
+    if {$mode eq "func"} {
+        foreach clock $clock_ports {
+            set registers [register_pins $clock]
+            dict set groups $mode $clock [list $clock $registers]
+            dict for {name pin} [tree_pins $clock $registers] {
+                dict set sources $mode $name $clock
+            }
+        }
+    } else {
+        set registers [register_pins scan_clk]
+        dict set groups $mode scan_clk [list scan_clk $registers]
+        foreach port $clock_ports {
+            set members [tree_pins $port $registers]
+            dict set groups $mode "scan_clk $port" [list scan_clk $members]
+            dict for {name pin} $members {
+                dict set sources $mode $name $port
+            }
+        }
+    }
+}
+puts "timing_report: register clock pins traced to their ports"
+
+# Time the trees: the insertion delay of each register from its port in each scene, then the mean, least,
+# most and skew of each group
+report_line
+report_line "Clock trees (ps, midway between early and late arrival, from the clock port)"
+report_line [format "%-8s %-10s %-9s %-6s %9s %9s %9s %9s %9s" mode clock tree corner registers mean min max skew]
+foreach mode $modes {
+    set_mode $mode
+    foreach corner $corners {
+        set scene ${mode}_$corner
+        set delays {}
+        dict for {label group} [dict get $groups $mode] {
+            lassign $group clock registers
+            set starts {}
+            foreach port $clock_ports {
+                dict set starts $port [arrival [get_ports $port] $clock $scene]
+            }
+            dict for {name pin} $registers {
+                if {[dict exists $delays $name]} continue
+                set port [expr {[dict exists $sources $mode $name] ? [dict get $sources $mode $name] : ""}]
+                set delay [arrival $pin $clock $scene]
+                if {$port ne "" && $delay ne "" && [dict get $starts $port] ne ""} {
+                    dict set delays $name [expr {$delay - [dict get $starts $port]}]
+                }
+            }
+            set values {}
+            foreach name [dict keys $registers] {
+                if {[dict exists $delays $name]} {
+                    lappend values [dict get $delays $name]
+                }
+            }
+            set what "$scene $label insertion"
+            if {[llength $values] != [dict size $registers]} {
+                puts "timing_report: $what: [expr {[dict size $registers] - [llength $values]}] of [dict size $registers] registers without a port or an arrival"
+                set values {}
+            }
+            set count [llength $values]
+            set mean [expr {$count ? [tcl::mathop::+ {*}$values] / $count : ""}]
+            set least [expr {$count ? [tcl::mathfunc::min {*}$values] : ""}]
+            set most [expr {$count ? [tcl::mathfunc::max {*}$values] : ""}]
+            set skew [expr {$count ? $most - $least : ""}]
+            set tree [expr {[llength $label] > 1 ? [lindex $label 1] : "all"}]
+            report_line [format "%-8s %-10s %-9s %-6s %9d %9s %9s %9s %9s" $mode $clock $tree $corner [dict size $registers] \
+                [figure $mean %.1f "$what mean"] [figure $least %.1f "$what min"] [figure $most %.1f "$what max"] \
+                [figure $skew %.1f "$what skew"]]
+        }
+    }
+}
+
+# Check the limits; a figure that is missing fails its limit
+proc limit {pass text} {
+    if {!$pass} {
+        set ::failed 1
+    }
+    report_line "[expr {$pass ? "PASS" : "FAIL"}] $text"
+}
+set failed 0
+set hold_share_limit 6.0
+set slvt_share_limit 35.0
+report_line
+report_line "Limits"
+limit [expr {$worst_setup >= 0}] "worst setup slack over all modes and corners [figure $worst_setup %.1f {worst setup slack}] ps, limit 0"
+limit [expr {$worst_hold >= 0}] "worst hold slack over all modes and corners [figure $worst_hold %.1f {worst hold slack}] ps, limit 0"
+limit [expr {$hold_share_text ne "n/a" && $hold_share <= $hold_share_limit}] \
+    "hold-buffer area share $hold_share_text %, limit [format %g $hold_share_limit] %"
+limit [expr {$slvt_share_text ne "n/a" && $slvt_share <= $slvt_share_limit}] \
+    "SLVT share of cells $slvt_share_text %, limit [format %g $slvt_share_limit] %"
+if {[llength $missing]} {
+    report_line "Not computed: [join [lsort -unique $missing] {, }]"
+}
+write_report
+puts "timing_report: wrote $report_file in [expr {[clock seconds] - $started}] s"
+
+if {[llength $missing]} {
+    exit 1
+}
+if {$failed} {
+    exit 2
+}
