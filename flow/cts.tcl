@@ -352,11 +352,15 @@ foreach entry $memory_clocks {
     }
     set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]]
 
-    # Drive the pin from a buffer of its own on the leaf's parent net, beside the memory, so that its arrival
-    # stays the leaf's. Hung on the leaf itself, a store leaf with four memory clock pins had a clock slew of
+    # Drive the pin from a buffer of its own beside the memory, on the net some levels above the leaf, below any
+    # clock gate, so that the memory is clocked a little ahead of its interface registers. Hung on the leaf itself, a store leaf with four memory clock pins had a clock slew of
     # 184 ps at TT on the first sign-off run.
-    set leaf_driver [driver_of_net $leaf]
-    set parent [[$leaf_driver findITerm A] getNet]
+    set parent $leaf
+    for {set level 0} {$level < $memory_clock_level} {incr level} {
+        set driver [driver_of_net $parent]
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set parent [[$driver findITerm A] getNet]
+    }
     set pin_box [$iterm getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]

@@ -9,8 +9,9 @@ set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_pitch 75.0
 
-# Buffer that drives each memory clock pin
+# Buffer that drives each memory clock pin, and the tree level above the leaf that it hangs on
 set memory_clock_buffer BUFx6f_ASAP7_75t_L
+set memory_clock_level 2
 
 # Sizes tried on the last root delay buffer to bring the tree means together
 set root_trim_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
