@@ -1,11 +1,16 @@
 #!/bin/bash
-# Equivalence of a layout netlist with the RTL
+# Equivalence of the final netlist with the RTL
+
+# The proof runs in two steps: the RTL against the placed netlist, with registers free, and the placed netlist
+# against the final one, with registers paired by name. The clock-tree stage copies clock gates into each
+# quadrant, which the checker pairs only between two netlists with paired registers.
 
 set -eu
-netlist=$1
-stages=$2
-lib_dir=$3
-shift 3
+final=$1
+placed=$2
+stages=$3
+lib_dir=$4
+shift 4
 rtl=("$@")
 
 # Work in the real folder, since the checker refuses paths through links
@@ -40,9 +45,9 @@ done
 gatesyn ref --top gmp_mapper --remove-port scan_out \
   "${lib_flags[@]}" -o in/reference.v --findings in/findings.txt "${sources[@]}"
 
-# Take the scan outputs off a copy of the netlist
-echo "equivalence: netlist $netlist"
-python3 - "$root/$netlist" in/netlist.v <<'PYTHON'
+# Take the scan outputs off a copy of each netlist
+strip_scan_outputs() {
+  python3 - "$1" "$2" <<'PYTHON'
 import re
 import sys
 text = open(sys.argv[1]).read()
@@ -52,37 +57,50 @@ if count != 1:
     sys.exit("equivalence: no scan_out declaration in the netlist")
 open(sys.argv[2], "w").write(text)
 PYTHON
+}
+echo "equivalence: placed netlist $placed, final netlist $final"
+strip_scan_outputs "$root/$placed" in/placed.v
+strip_scan_outputs "$root/$final" in/final.v
 cp -r "$root/$stages" in/stages
 
-# Write the job: three clocks, scan held off, crossings not judged
-{
-  echo "input_paths:"
-  echo "  - ['in/reference.v', 'in/reference.v.boxes']"
-  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"
-  echo "verilog_design1_top: gmp_mapper"
-  echo "verilog_design2_top: gmp_mapper"
-  printf "liberty_files: ["
-  printf "'%s', " "${libs[@]}" | sed 's/, $//'
-  echo "]"
-  echo "golden_x: free"
-  echo "mode: replace"
-  echo "coarse_cells: true"
-  echo "clock: [clk_core, clk_rx, clk_reg]"
-  echo "control_rule: off"
-  echo "constants: {scan_en: 0, test_mode: 0}"
-  echo "hints: ['in/stages']"
-  echo "budget_wall_s: 1800"
-  echo "threads: ${EQUIVALENCE_THREADS:-4}"
-  echo "report_json: report.json"
-  echo "log_file: eqcheck.log"
-} > job.yaml
+# Write a job: three clocks, scan held off, crossings not judged
+write_job() {
+  local name=$1 golden=$2 candidate=$3
+  shift 3
+  {
+    echo "input_paths:"
+    echo "  - ['$golden', 'in/reference.v.boxes']"
+    echo "  - ['$candidate', 'in/reference.v.boxes']"
+    echo "verilog_design1_top: gmp_mapper"
+    echo "verilog_design2_top: gmp_mapper"
+    printf "liberty_files: ["
+    printf "'%s', " "${libs[@]}" | sed 's/, $//'
+    echo "]"
+    echo "coarse_cells: true"
+    echo "clock: [clk_core, clk_rx, clk_reg]"
+    echo "control_rule: off"
+    echo "constants: {scan_en: 0, test_mode: 0}"
+    echo "budget_wall_s: 1800"
+    echo "threads: ${EQUIVALENCE_THREADS:-4}"
+    echo "report_json: $name.json"
+    echo "log_file: $name.log"
+    for line in "$@"; do
+      echo "$line"
+    done
+  } > "$name.yaml"
+}
+write_job rtl_placed in/reference.v in/placed.v "golden_x: free" "mode: replace" "hints: ['in/stages']"
+write_job placed_final in/placed.v in/final.v "registers: paired" "cloned_gates: allow"
 
-# Prove it; only exit 0 passes
-echo "equivalence: proving"
-if eqcheck --config job.yaml; then
-  echo "equivalence: PASS"
-else
-  status=$?
-  echo "equivalence: FAIL (exit $status)"
-  exit 1
-fi
+# Prove both; only exit 0 passes
+for name in rtl_placed placed_final; do
+  echo "equivalence: proving $name"
+  if eqcheck --config "$name.yaml"; then
+    echo "equivalence: $name PASS"
+  else
+    status=$?
+    echo "equivalence: $name FAIL (exit $status)"
+    exit 1
+  fi
+done
+echo "equivalence: PASS"

@@ -15,9 +15,9 @@ SIMULATE := poppy sim --timescale 1ns/1ps --threads 1 --cache build/sim/cache
 # Options the simulator needs for layout netlists: the cells' models run without their timing
 SIMULATE_NETLIST_OPTIONS := -nospecify --build-threads 2
 
-# Equivalence of the last layout netlist with the RTL
+# Equivalence of the final netlist with the RTL, through the placed netlist
 EQUIVALENCE_NETLIST ?= $(FINAL_NETLIST)
 
 .PHONY: eqcheck
 eqcheck: final
-	bash tools/eqcheck.sh $(EQUIVALENCE_NETLIST) $(FLOW_BUILD)/synth/stages $(PLATFORM_DIR)/lib/NLDM $(RTL_FILES)
+	bash tools/eqcheck.sh $(EQUIVALENCE_NETLIST) $(PLACE_DB:.odb=.v) $(FLOW_BUILD)/synth/stages $(PLATFORM_DIR)/lib/NLDM $(RTL_FILES)
