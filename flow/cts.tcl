@@ -352,14 +352,17 @@ foreach entry $memory_clocks {
     }
     set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]]
 
-    # Drive the pin from a buffer of its own beside the memory, on the net some levels above the leaf, below any
-    # clock gate, so that the memory is clocked a little ahead of its interface registers. Hung on the leaf itself, a store leaf with four memory clock pins had a clock slew of
+    # Drive the pin from a buffer of its own beside the memory, on the net some levels above the leaf, so that
+    # the memory is clocked a little ahead of its interface registers. Only nets that a buffer drives serve: on
+    # a clock gate's own output the memory buffers slowed the gate's registers to 84 ps of clock slew at TT. Hung on the leaf itself, a store leaf with four memory clock pins had a clock slew of
     # 184 ps at TT on the first sign-off run.
     set parent $leaf
     for {set level 0} {$level < $memory_clock_level} {incr level} {
         set driver [driver_of_net $parent]
         if {![string match BUF* [[$driver getMaster] getName]]} break
-        set parent [[$driver findITerm A] getNet]
+        set upper [[$driver findITerm A] getNet]
+        if {![string match BUF* [[[driver_of_net $upper] getMaster] getName]]} break
+        set parent $upper
     }
     set pin_box [$iterm getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]

@@ -36,7 +36,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Reach the memories' M4 rails with M5 straps across them
 define_pdn_grid -name memories -macro -cells [list $deskew_macro $store_macro] -voltage_domains CORE \
     -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
-strap memories M5 $m5_strap
+strap memories M5 $m5_macro_strap
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
