@@ -30,14 +30,69 @@ proc misses {} {
     return $count
 }
 
+# Give a clock gate that drives many loads with no tree below it a clock buffer of its own: the run 16 sign-off
+# read 87 ps of clock slew at TT (limit 60) on the store's write gate, which drives eight registers and four
+# memory clock buffers
+set changed 0
+set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+foreach inst $gates {
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] <= $eco_gate_fanout} continue
+    if {!$changed} {
+        remove_fillers
+        global_route -start_incremental
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
+    set buffer [insert_buffer -net [$gated getName] -buffer_cell $eco_gate_buffer -location $location \
+        -buffer_name eco_gate_buffer -net_name eco_gate_buffered]
+    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+    puts "eco: clock buffer put after [$inst getName], [llength $loads] loads"
+    incr changed
+}
+
+# Put a buffer between each input port and the logic that it meets, where a repair took the port's buffer
+# out: the run 15 sign-off found rst_rx_n meeting logic with none
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk_core clk_rx clk_reg}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+    if {!$changed} {
+        remove_fillers
+        global_route -start_incremental
+    }
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -net [$net getName] -buffer_cell $eco_port_buffer -location $location \
+        -buffer_name eco_port_buffer -net_name eco_port_buffered
+    puts "eco: buffer put on input port [$bterm getName]"
+    incr changed
+}
+
 # Repair the scenes that miss: setup in the functional mode, then hold in each mode, with the fillers out of the
 # way, and route the touched nets again
 set missed [misses]
 puts "eco: $missed of 6 scenes miss after routing"
+set area_before [cell_area]
 if {$missed} {
-    set area_before [cell_area]
-    remove_fillers
-    global_route -start_incremental
+    if {!$changed} {
+        remove_fillers
+        global_route -start_incremental
+    }
     set_mode func
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
     foreach mode {shift capture func} {
@@ -45,6 +100,9 @@ if {$missed} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }
     set_mode func
+    incr changed
+}
+if {$changed} {
     detailed_placement
     global_route -end_incremental
     filler_placement $fill_cells

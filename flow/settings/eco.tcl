@@ -2,3 +2,10 @@
 
 set eco_setup_margin 0.0
 set eco_hold_margin 5.0
+
+# Buffer put on an input port that meets logic with none
+set eco_port_buffer BUFx2_ASAP7_75t_R
+
+# Clock buffer put after a clock gate with more loads than this and no tree below it
+set eco_gate_buffer BUFx12f_ASAP7_75t_L
+set eco_gate_fanout 8
