@@ -82,7 +82,7 @@ ci:
 	bash scripts/ci.sh
 
 # Small layout picture for the README, from the last layout
-PICTURE_DEF ?= $(PLACE_DEF)
+PICTURE_DEF ?= $(FINAL_DEF)
 picture: $(PICTURE_DEF)
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_IMAGE=doc/images/layout.png \
