@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow at full size. Slack is at SS with 5% OCV and
 the clock uncertainty, setup on ``clk_core`` unless a note says otherwise,
-and hold on ideal clocks before the clock tree. Area is the placed standard
+hold on ideal clocks before the clock tree and at FF after it. From run 7 on,
+slack is the ECO stage's, on extracted wires, and DRC is the count of router
+violations; sign-off runs 9, 12, 14, 16 and 18 are in the records. Area is the placed standard
 cell and macro area. The commit is the one whose files made the run.
 
 .. list-table::
@@ -63,6 +65,87 @@ cell and macro area. The commit is the one whose files made the run.
      - 
      - 
      - 15,484
+   * - 6 clock tree after the scan-port fix and gate cloning
+     - 9613118
+     - clock tree
+     - +16.3 (func SS)
+     - 0
+     - +7.2 (FF)
+     - 
+     - 
+     - 14,821
+   * - 7 first full route
+     - 643bd72
+     - GDS
+     - +26.3 (func SS, extracted)
+     - 0
+     - +6.5 (FF)
+     - 15 tracks, all with free tracks
+     - 1,217
+     - 
+   * - 8 store pins between M5 tracks
+     - 90041d5
+     - GDS, whole sign-off
+     - +8.6 (func SS, extracted)
+     - 0
+     - +4.1 (FF)
+     - 4 tracks, all with free tracks
+     - 0
+     - 15,213
+   * - 10 memories clocked up their branch (dropped)
+     - 90041d5 with a scratch change
+     - GDS
+     - +44.6 (func SS, extracted)
+     - 0
+     - +5.9 (FF)
+     - 
+     - 0
+     - 
+   * - 11 port buffers, scan names, memory clock buffers
+     - 3bb94d4
+     - GDS, whole sign-off
+     - +67.5 (func SS, extracted)
+     - 0
+     - +8.4 (FF)
+     - 
+     - 0
+     - 15,054
+   * - 13 memory clock buffers two levels up
+     - bae3cf8
+     - GDS
+     - +45.8 (func SS, extracted)
+     - 0
+     - +8.1 (FF)
+     - 
+     - 0
+     - 14,820
+   * - 14 denser M5 over the memories and M7
+     - bae3cf8 with the M5 and M7 straps of 7b5f176
+     - GDS, whole sign-off
+     - +46.6 (func SS, extracted)
+     - 0
+     - +8.2 (FF)
+     - 
+     - 0
+     - 
+   * - 15 denser M8 and M9, memory clock buffers off gate outputs
+     - 7b5f176
+     - GDS, whole sign-off (run 16)
+     - +30.8 (func SS, extracted)
+     - 0
+     - +6.2 (FF)
+     - 
+     - 0
+     - 14,814
+   * - 17 ECO port and clock-gate buffers
+     - dc83779
+     - GDS, whole sign-off (run 18)
+     - +26.3 (func SS, extracted)
+     - 0
+     - +6.2 (FF)
+     - 
+     - 0
+     - 14,814
 
 Records of the runs that decided something:
 
@@ -72,3 +155,9 @@ Records of the runs that decided something:
   buffers
 * ``runs/04_mutants.rst``: the mutant survivors and the bench checks that answer
   them
+* ``runs/05_routing.rst``: the clock trees of run 6, the store pins that the
+  router could not reach (runs 7 and 8) and the hold cells
+* ``runs/06_first_signoff.rst``: the first whole sign-off run (run 9, on the
+  layout of run 8) and the fixes it called for
+* ``runs/07_closure.rst``: the later sign-off runs, the hold-cell share, the
+  IR drop, the ECO and RTL freeze
