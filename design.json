@@ -4,6 +4,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/tie_cell.sv",
     "rtl/deskew_ram.sv",
     "rtl/payload_ram.sv",
     "rtl/event_toggle.sv",

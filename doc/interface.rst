@@ -430,7 +430,8 @@ Registers
      - ``ID``
      - RO
      - 0x474D5001
-     - identifier
+     - bits 31 to 8 the identifier 0x474D50 ("GMP"); bits 7 to 0 the
+       revision, 0x01 in release 1.1
    * - 0x0004
      - ``CONTROL``
      - RW

@@ -9,7 +9,7 @@ build=build/sim
 mkdir -p "$build"
 
 # Read the bench's files and runs
-read -r -a files < <(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(["tb/models/fakeregfile_32x46.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/ICGx2_ASAP7_75t_L.sv"] + d["files"] + d["bench"]["files"]))')
+read -r -a files < <(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(["tb/models/fakeregfile_32x46.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/ICGx2_ASAP7_75t_L.sv", "tb/models/TIEHIx1_ASAP7_75t_R.sv", "tb/models/TIELOx1_ASAP7_75t_R.sv"] + d["files"] + d["bench"]["files"]))')
 # Bench-only variants: extra files, such as the clock-gate check, and a model that stands in for an RTL file
 read -r -a extra <<< "${BENCH_EXTRA:-}"
 files+=("${extra[@]}")

@@ -32,11 +32,13 @@ sources() {
   local rtl=$2
   case "$bench" in
     reg_file_tb)
-      for name in sync_cell reset_sync clock_gate reg_file cfg_sender cfg_receiver \
+      for name in sync_cell reset_sync clock_gate tie_cell reg_file cfg_sender cfg_receiver \
                   event_toggle event_receiver snapshot_receiver; do
         echo "$rtl/$name.sv"
       done
       echo "$root/tb/models/ICGx2_ASAP7_75t_L.sv"
+      echo "$root/tb/models/TIEHIx1_ASAP7_75t_R.sv"
+      echo "$root/tb/models/TIELOx1_ASAP7_75t_R.sv"
       ;;
     mapper_smoke_tb | mapper_smoke_tb_p1)
       python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
