@@ -50,12 +50,16 @@ note cell_area_um2 [format %.1f $cell_area]
 note scan_cell_area_um2 [format %.1f $scan_cell_area]
 note macro_area_um2 [format %.1f $macro_area]
 
-# Size the core at the start utilization, 1.5 times as wide as tall
+# Size the core at the start utilization, 1.5 times as wide as tall, or take the outline frozen with the RTL
 set row_height 0.27
 set site_width 0.054
 set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
 set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+if {[llength $frozen_core]} {
+    puts "floorplan: core frozen at $frozen_core um, [format %.3f $core_width] x [format %.3f $core_height] um by the start utilization"
+    lassign $frozen_core core_width core_height
+}
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]

@@ -78,7 +78,8 @@ $(SCAN_DB): $(FLOW_BUILD)/hash/scan.sha256
 
 # Global placement, chains, repair and legal placement
 $(FLOW_BUILD)/hash/place.sha256: $(SCAN_DB) flow-hash-FORCE
-	$(call input_hash,$(SCAN_DB) $(CONSTRAINTS) $(STAGE_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/settings/scan.tcl flow/settings/place.tcl)
+	$(call input_hash,$(SCAN_DB) $(CONSTRAINTS) $(STAGE_SCRIPTS) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/settings/scan.tcl flow/settings/place.tcl \
+	  flow/settings/spares.tcl flow/settings/floorplan.tcl)
 
 $(PLACE_DB): $(FLOW_BUILD)/hash/place.sha256
 	$(call run_stage,place,$(LAYOUT_ENV) STAGE_INPUT=$(SCAN_DB) STAGE_OUTPUT=$@ $(LAYOUT) flow/place.tcl)

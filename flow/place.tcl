@@ -22,6 +22,9 @@ foreach bterm [$block getBTerms] {
     $register setLocation [lindex [$register getLocation] 0] $y
 }
 
+# Put in the spare cells, which the stitch passes over
+source [file dirname [info script]]/spares.tcl
+
 # Stitch the scan chains by location
 source [file dirname [info script]]/scan_stitch.tcl
 
@@ -106,6 +109,21 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+
+# Record where each spare cell stands, for the spare check on the final layout
+set channel [open $reports/spares.tsv w]
+puts $channel "# name type cluster cell x_um y_um orientation"
+set spare_count 0
+foreach inst [$block getInsts] {
+    if {![string match "$spare_prefix*" [$inst getName]]} continue
+    regexp "^(${spare_prefix}\\d+)_(.*)\$" [$inst getName] -> cluster type
+    lassign [$inst getLocation] x y
+    puts $channel [join [list [$inst getName] $type $cluster [[$inst getMaster] getName] \
+        [format %.3f [expr {$x / double($dbu)}]] [format %.3f [expr {$y / double($dbu)}]] [$inst getOrient]] \t]
+    incr spare_count
+}
+close $channel
+puts "place: $spare_count spare cells recorded in $reports/spares.tsv"
 
 # Save the database, and a DEF for the early sign-off
 write_db $::env(STAGE_OUTPUT)

@@ -70,13 +70,18 @@ proc samples_other_domain {inst domain} {
     return 0
 }
 
-# Group the scan flops by clock domain
+# Group the scan flops by clock domain, passing over the spare flops, whose clocks are tied off
 set domains {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
-        dict lappend domains [clock_domain $inst] $inst
+    if {[$inst findITerm SI] eq "NULL"} continue
+    if {[string match "$spare_prefix*" [$inst getName]]} {
+        incr spare_flops
+        continue
     }
+    dict lappend domains [clock_domain $inst] $inst
 }
+puts "scan_stitch: $spare_flops spare flops left off the chains"
 set total 0
 dict for {domain flops} $domains {
     incr total [llength $flops]
@@ -188,9 +193,9 @@ foreach {chain entry} $paired {
     lappend chain_report "$name [$scan_out getName] $domain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
 }
 
-# Remove the tie cells that held the scan outputs low and now drive nothing
+# Remove the tie cells that held the scan outputs low and now drive nothing, but not the spare ones
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [string match "$spare_prefix*" [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {

@@ -2,6 +2,10 @@
 
 set start_utilization 0.62
 set core_aspect 1.5
+
+# Core width and height frozen with the RTL at release 1.0. Since then the revision tie cells have grown the
+# synthesized area by 0.15%, which would move the core by one row and the memories with it.
+set frozen_core {176.094 117.180}
 set core_margin 2.16
 set macro_halo_x 1.08
 set macro_halo_y 1.08
