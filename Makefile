@@ -8,7 +8,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 
-.PHONY: all bench sim sim-gates sim-late-sync units model model-check early signoff ci picture unit-picture reset-x reset-x-faults scan-shift scan-shift-faults timing-report timing-report-faults
+.PHONY: all bench sim sim-gates sim-late-sync units model model-check early signoff release ci picture unit-picture reset-x reset-x-faults scan-shift scan-shift-faults timing-report timing-report-faults
 
 all: gds
 
@@ -83,11 +83,23 @@ timing-report: $(TIMING_DB)
 	rm -f $(TIMING_REPORT)
 	status=0; PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(FLOW_THREADS) STAGE_INPUT=$(TIMING_DB) REPORT=$(TIMING_REPORT) \
 	  SYNTH_NETLIST=$(TIMING_NETLIST) $(LAYOUT) scripts/timing_report.tcl || status=$$?; [ $$status -eq 0 ] || [ $$status -eq 2 ]
-	python3 scripts/check_timing_report.py $(TIMING_REPORT) signoff/pending
+	python3 scripts/check_timing_report.py $(TIMING_REPORT) signoff/pending $(if $(RELEASE),--release)
 
 # The report's limits on bad copies of the final database, each of which must fail
 timing-report-faults: $(TIMING_DB)
 	THREADS=$(FLOW_THREADS) bash tests/timing_report_bad/run.sh $(TIMING_DB) $(BACKEND_BUILD)/timing_bad
+
+# Spare cells of a layout against the placement's record, and the same check on bad copies, each of which must
+# fail while the unmodified database passes
+SPARE_DB ?= $(FINAL_DB)
+SPARE_RECORD ?= $(FLOW_BUILD)/reports/spares.tsv
+
+.PHONY: check-spares check-spares-faults
+check-spares: $(SPARE_DB)
+	STAGE_INPUT=$(SPARE_DB) SPARE_RECORD=$(SPARE_RECORD) $(LAYOUT) scripts/check_spares.tcl
+
+check-spares-faults: $(SPARE_DB)
+	bash tests/spares_bad/run.sh $(SPARE_DB) $(SPARE_RECORD) $(BACKEND_BUILD)/spares_bad
 
 # Hold slack and hold-buffer share by mode and corner, from the last timing report of the same database
 HOLD_REPORT ?= $(dir $(TIMING_REPORT))hold_$(basename $(notdir $(TIMING_DB))).rst
@@ -98,11 +110,11 @@ hold-report:
 
 # Whole sign-off, the project's own checks and the hand-off views, outside CI. Every part runs, and the target
 # fails if any part failed.
-SIGNOFF_PARTS := timing-report hold-report scan-shift reset-x equivalence handoff
+SIGNOFF_PARTS := timing-report hold-report check-spares scan-shift reset-x equivalence handoff
 
 signoff: gds
 	@mkdir -p build/logs; status=0; \
-	bash -o pipefail -c 'signoff run $(CONFIG) -j $(SIGNOFF_THREADS) 2>&1 | tee build/logs/signoff.log' || status=1; \
+	bash -o pipefail -c 'signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) 2>&1 | tee build/logs/signoff.log' || status=1; \
 	for part in $(SIGNOFF_PARTS); do \
 	  $(MAKE) --no-print-directory $$part 2>&1 | tee build/logs/$$part.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || { echo "signoff: $$part failed"; status=1; }; \
@@ -110,20 +122,26 @@ signoff: gds
 	if [ $$status -eq 0 ]; then echo "signoff: every part passed"; else echo "signoff: a part failed"; fi; \
 	exit $$status
 
+# The same under the sign-off command's release bars, where no open item may stand
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release RELEASE=1
+
 # What CI runs on every landing
 ci:
 	bash scripts/ci.sh
 
 # Placement coloured by unit, for the specification's floorplan section
 UNIT_PICTURE_DEF ?= $(PLACE_DEF)
+UNIT_PICTURE ?= doc/images/placement_units.png
 unit-picture: $(UNIT_PICTURE_DEF)
-	mkdir -p doc/images
+	mkdir -p $(dir $(UNIT_PICTURE))
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(UNIT_PICTURE_DEF) \
-	  UNIT_IMAGE=doc/images/placement_units.png openroad -gui -exit scripts/unit_picture.tcl
+	  UNIT_IMAGE=$(UNIT_PICTURE) openroad -gui -exit scripts/unit_picture.tcl
 
-# Small layout picture for the README, from the last layout
+# Layout picture for the README from the last layout: units, clock trunks, upper power straps and spare cells
 PICTURE_DEF ?= $(FINAL_DEF)
+PICTURE ?= doc/images/layout.png
 picture: $(PICTURE_DEF)
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_IMAGE=doc/images/layout.png \
-	  LAYOUT_RESOLUTION=0.2 openroad -exit scripts/layout_image.tcl
+	mkdir -p $(dir $(PICTURE))
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_IMAGE=$(PICTURE) \
+	  LAYOUT_RESOLUTION=0.25 openroad -gui -exit scripts/layout_image.tcl

@@ -18,7 +18,7 @@ SCAN_DB := $(FLOW_BUILD)/4_scan.odb
 PLACE_DB := $(FLOW_BUILD)/5_place.odb
 PLACE_DEF := $(FLOW_BUILD)/5_place.def
 
-.PHONY: synth floorplan pdn scan place check-floorplan flow-clean flow-hash-FORCE
+.PHONY: synth floorplan pdn scan place check-floorplan floorplan-faults flow-clean flow-hash-FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -86,10 +86,14 @@ $(PLACE_DB): $(FLOW_BUILD)/hash/place.sha256
 
 $(PLACE_DEF): $(PLACE_DB)
 
-# Floorplan and scan targets on the placed design
+# Floorplan and scan targets on the placed design, and the same check on planted faults, each of which must fail
 check-floorplan: $(PLACE_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) PLACED_DEF=$(PLACE_DEF) FLOORPLAN_REPORT=$(FLOW_BUILD)/reports/floorplan.rpt \
-	  openroad -exit scripts/check_floorplan.tcl
+	  $(LAYOUT) scripts/check_floorplan.tcl
+
+floorplan-faults: $(PLACE_DEF)
+	LAYOUT="$(LAYOUT)" PLATFORM_DIR=$(PLATFORM_DIR) bash tests/floorplan_bad/run.sh $(PLACE_DEF) \
+	  $(FLOW_BUILD)/reports/floorplan.rpt $(FLOW_BUILD)/floorplan_bad
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/hash $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/[2-5]_*

@@ -1,7 +1,7 @@
 # Floorplan and scan check of the placed gmp_mapper
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-foreach stage {kit floorplan pdn scan place} {
+foreach stage {kit floorplan pdn scan place spares} {
     source $root/flow/settings/$stage.tcl
 }
 set platform $::env(PLATFORM_DIR)
@@ -539,15 +539,19 @@ check management_registers {
         "$count registers centred at [format %.1f [um $x]] [format %.1f [um $y]] um"
 }
 
-# Scan flops: every flop but the asynchronous reset synchronizers is a scan flop on the shift enable
+# Scan flops: every flop but the asynchronous reset synchronizers and the spares is a scan flop on the shift enable
 set scan_flops {}
+set spare_flops {}
 check scan_swap {
     set plain {}
     foreach inst $cells {
         set master [[$inst getMaster] getName]
-        if {[string match SDF* $master]} {
+        if {![string match SDF* $master] && ![string match DFF* $master]} continue
+        if {[string match $spare_prefix* [$inst getName]]} {
+            lappend spare_flops $inst
+        } elseif {[string match SDF* $master]} {
             lappend scan_flops $inst
-        } elseif {[string match DFF* $master] && [[$inst getMaster] findMTerm RESETN] eq "NULL"} {
+        } elseif {[[$inst getMaster] findMTerm RESETN] eq "NULL"} {
             lappend plain [$inst getName]
         }
     }
@@ -555,7 +559,8 @@ check scan_swap {
     foreach load [loads_through_buffers [[$block findBTerm scan_en] getNet]] {
         lassign $load iterm inversions
         if {[catch {$iterm getInst}] || $inversions % 2} continue
-        if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]
+            && ![string match $spare_prefix* [[$iterm getInst] getName]]} {
             incr on_enable
         }
     }
@@ -568,6 +573,7 @@ check scan_swap {
 check scan_chains {
     set chains {}
     set seen {}
+    set chained {}
     set bad {}
     foreach bterm [$block getBTerms] {
         if {![string match scan_in* [$bterm getName]]} continue
@@ -582,6 +588,7 @@ check scan_chains {
                 if {![catch {$term getInst}]} {
                     if {[[$term getMTerm] getName] eq "SI"} {
                         set next [$term getInst]
+                        dict set chained [$next getName] [$bterm getName]
                     }
                 } elseif {[string match scan_out* [$term getName]]} {
                     set end [$term getName]
@@ -619,6 +626,33 @@ check scan_chains {
     }
     verdict scan_chains [expr {![llength $bad]}] \
         "[llength $chains] chains, lengths [lmap chain $chains { lindex $chain 2 }] [join [lrange $bad 0 3] {, }]"
+}
+
+# Spare flops: off every chain, off scan_en and off every clock
+check spare_flops {
+    set enabled {}
+    foreach load [loads_through_buffers [[$block findBTerm scan_en] getNet]] {
+        set iterm [lindex $load 0]
+        if {![catch {$iterm getInst}]} {
+            dict set enabled "[[$iterm getInst] getName] [[$iterm getMTerm] getName]" 1
+        }
+    }
+    set bad {}
+    foreach inst $spare_flops {
+        set name [$inst getName]
+        if {[dict exists $chained $name]} {
+            lappend bad "$name on [dict get $chained $name]"
+        }
+        if {[dict exists $enabled "$name SE"]} {
+            lappend bad "$name on scan_en"
+        }
+        set domain [clock_domain $inst]
+        if {$domain ne ""} {
+            lappend bad "$name clocked by $domain"
+        }
+    }
+    verdict spare_flops [expr {![llength $bad]}] \
+        "[llength $spare_flops] spare flops skipped, [llength $bad] wired for scan or clocked [join [lrange $bad 0 3] {, }]"
 }
 
 puts "$passed passed, $failed failed"

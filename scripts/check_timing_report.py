@@ -32,9 +32,14 @@ LIMIT_LINE = re.compile(
 )
 
 report_path, pending_path = sys.argv[1], sys.argv[2]
+release = sys.argv[3:] == ["--release"]
 
+# Under the release bars no miss may stand open, so the open items are not read
 with open(pending_path) as pending:
     listed = {line.split()[0] for line in pending if line.strip() and not line.startswith("#")}
+if release:
+    print(f"timing: release bars, the open items of {pending_path} are not taken")
+    listed = set()
 
 try:
     with open(report_path) as report:

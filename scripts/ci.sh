@@ -33,6 +33,7 @@ step model make model-check
 # Layout at full size through detailed routing, the ECO and the GDS
 step flow make place
 step floorplan-check make check-floorplan
+step floorplan-faults make floorplan-faults
 step clock-tree make cts
 step clock-tree-slack python3 scripts/check_stage_slack.py build/backend/logs/cts.log signoff/pending
 step routing make gds
@@ -49,6 +50,8 @@ step scan-shift-faults make scan-shift-faults
 step timing-report make timing-report
 step timing-report-faults make timing-report-faults
 step hold-report make hold-report
+step spares make check-spares
+step spares-faults make check-spares-faults
 
 # Hand-off views, read back, the timing model against the block, and the model of the wrong corner
 step handoff make handoff

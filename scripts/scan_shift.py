@@ -18,7 +18,8 @@ PROJECT_MODELS = ROOT / "tb" / "models"
 SHIFT_PERIOD_NS = 5.0
 CLOCK_TO_OUTPUT_NS = 0.02
 COMPARED_CYCLES = 256
-FAULT_KINDS = ("cut", "swap", "enable")
+FAULT_KINDS = ("cut", "swap", "enable", "spare-chain", "spare-enable", "spare-clock")
+PLANTED_LINK = "planted_spare_link"
 
 TOKEN = re.compile(
     r"\s+|//[^\n]*|/\*.*?\*/|\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)"
@@ -229,6 +230,7 @@ class Netlist:
         for name, (direction, msb, lsb) in self.ports.items():
             for bit in self.bits(name) if msb is not None else [name]:
                 self.port_bits[bit] = direction
+        self.assigned = {left: right for right, lefts in self.aliases.items() for left in lefts}
 
 
 class CellModels:
@@ -251,6 +253,7 @@ class CellModels:
             for match in re.finditer(r"^\s*module\s+(\w+).*?^\s*endmodule\b", text, re.S | re.M):
                 self.kit.setdefault(match.group(1), match.group(0).strip())
         self.roles = {}
+        self.output_pins = {}
 
     def kit_name(self, cell):
         return re.sub(r"_(R|L|SL)$", "_R", cell)
@@ -291,6 +294,20 @@ class CellModels:
                 role = Role("scan", "SI", outputs[0], outputs[0] == "QN")
         self.roles[cell] = role
         return role
+
+    def outputs(self, cell):
+        if cell not in self.output_pins:
+            names = []
+            if cell in self.project:
+                text = self.project[cell].read_text()
+                module = re.search(rf"^\s*module\s+{cell}\b.*?^\s*endmodule\b", text, re.S | re.M)
+                if module:
+                    names = re.findall(r"\boutput\s+(?:logic\s+|wire\s+|reg\s+)?(?:\[[^\]]*\]\s*)?(\w+)", module.group(0))
+            elif self.kit_name(cell) in self.kit:
+                directions = self.ports(self.kit[self.kit_name(cell)])[1]
+                names = [name for name, direction in directions.items() if direction == "output"]
+            self.output_pins[cell] = set(names)
+        return self.output_pins[cell]
 
     def write(self, cells, path):
         """Models of the netlist's cells, renamed from the kit's, with a clock-to-output delay on flip-flops"""
@@ -381,6 +398,44 @@ def follow(netlist, models, net, scan_outputs):
     return reached
 
 
+def source(netlist, models, net):
+    """Input port or cell that drives a net, looking back through repeaters and clock gates"""
+    seen = set()
+    while isinstance(net, str) and net not in seen:
+        seen.add(net)
+        if netlist.port_bits.get(net) == "input":
+            return net
+        if net in netlist.assigned:
+            net = netlist.assigned[net]
+            continue
+        drivers = [(instance, pin) for instance, pin in netlist.loads.get(net, ()) if pin in models.outputs(instance.cell)]
+        if len(drivers) != 1:
+            return None
+        instance = drivers[0][0]
+        role = models.role(instance.cell)
+        if role is not None and role.kind == "repeater":
+            net = instance.pins.get(role.input)
+        elif models.outputs(instance.cell) == {"GCLK"}:
+            net = instance.pins.get("CLK")
+        else:
+            return instance.name
+    return None
+
+
+def spare_faults(netlist, models, spares, owners):
+    """Spare flops that a chain, the scan enable or a clock port reaches"""
+    faults = []
+    for flop in spares:
+        if flop.name in owners:
+            faults.append(f"{flop.name} is on {owners[flop.name]}")
+        if source(netlist, models, flop.pins.get("SE")) == "scan_en":
+            faults.append(f"{flop.name} has SE on scan_en")
+        clock = source(netlist, models, flop.pins.get("CLK"))
+        if netlist.port_bits.get(clock) == "input":
+            faults.append(f"{flop.name} is clocked from {clock}")
+    return faults
+
+
 def trace(netlist, models, chain, owners, scan_outputs):
     """Walk a chain from its scan input to its scan output"""
     if netlist.port_bits.get(chain.scan_in) != "input":
@@ -437,10 +492,11 @@ def scan_outputs(netlist, chains):
     return {bit for bit, direction in netlist.port_bits.items() if direction == "output" and bus(bit) in buses}
 
 
-def plant_fault(netlist, chain, kind, path):
-    """Copy the netlist with one scan link broken"""
+def plant_fault(netlist, chain, kind, path, spare=None):
+    """Copy the netlist with one scan link broken, or with a spare flop put on a chain, scan_en or a clock"""
     order = chain.order
     edits = []
+    declared = []
     if kind == "cut":
         flop = order[len(order) // 2]
         edits.append((flop, "SI", ""))
@@ -450,19 +506,40 @@ def plant_fault(netlist, chain, kind, path):
         edits.append((first, "SI", second.pins["SI"]))
         edits.append((second, "SI", first.pins["SI"]))
         say(f"fault: SI links of flops {len(order) // 3 + 1} and {2 * len(order) // 3 + 1} of {chain.scan_in} swapped")
-    else:
+    elif kind == "enable":
         flop = order[len(order) // 2]
         edits.append((flop, "SE", "1'b0"))
         say(f"fault: SE of flop {len(order) // 2 + 1} of {chain.scan_in} ({flop.name}) tied low")
+    elif kind == "spare-chain":
+        flop = order[len(order) // 2]
+        edits.append((spare, "SI", flop.pins["SI"]))
+        edits.append((spare, "QN", PLANTED_LINK))
+        edits.append((flop, "SI", PLANTED_LINK))
+        declared.append(PLANTED_LINK)
+        say(f"fault: spare flop {spare.name} put in front of flop {len(order) // 2 + 1} of {chain.scan_in} ({flop.name})")
+    else:
+        pin = {"spare-enable": "SE", "spare-clock": "CLK"}[kind]
+        flop = order[len(order) // 2]
+        edits.append((spare, pin, flop.pins[pin]))
+        say(f"fault: {pin} of spare flop {spare.name} on {pin} of {flop.name} of {chain.scan_in}, net {flop.pins[pin]}")
 
+    # Apply the edits from the end of the file back, to keep the earlier positions valid
     text = netlist.text
-    for instance, pin, net in sorted(edits, key=lambda edit: -edit[0].start):
+    by_instance = {}
+    for instance, pin, net in edits:
+        by_instance.setdefault(instance.name, (instance, []))[1].append((pin, net))
+    for instance, changes in sorted(by_instance.values(), key=lambda item: -item[0].start):
         statement = text[instance.start:instance.end]
-        net_text = net + " " if net.startswith("\\") else net
-        changed, count = re.subn(rf"\.{pin}\s*\((.*?)\)", lambda match: f".{pin}({net_text})", statement, count=1, flags=re.S)
-        if count != 1:
-            raise CannotRun(f"no {pin} connection in {instance.name}")
-        text = text[:instance.start] + changed + text[instance.end:]
+        for pin, net in changes:
+            net_text = net + " " if net.startswith("\\") else net
+            statement, count = re.subn(rf"\.{pin}\s*\((.*?)\)", lambda match: f".{pin}({net_text})", statement, count=1, flags=re.S)
+            if count != 1 and pin not in instance.pins:
+                statement, count = re.subn(r"\)\s*;$", f", .{pin}({net_text}));", statement)
+            if count != 1:
+                raise CannotRun(f"no {pin} connection in {instance.name}")
+        text = text[:instance.start] + statement + text[instance.end:]
+    first = netlist.instances[0].start
+    text = text[:first] + "".join(f"wire {name};\n " for name in declared) + text[first:]
     path.write_text(text)
 
 
@@ -628,6 +705,7 @@ def main():
     parser.add_argument("--top", default="gmp_mapper")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "scanshift")
     parser.add_argument("--chain", action="append", type=int, metavar="INDEX", help="scan port to judge, every one by default")
+    parser.add_argument("--spare-prefix", default="spare_", help="instance name prefix of the spare cells")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for the simulation")
     parser.add_argument("--plant-fault", metavar="KIND:INDEX", help=f"break chain INDEX first, KIND one of {', '.join(FAULT_KINDS)}")
@@ -674,8 +752,14 @@ def main():
         target = by_bit[int(index)]
         if target.problems:
             raise CannotRun(f"{target.scan_in} must trace cleanly before a fault is planted: {target.problems[0]}")
+        spare = None
+        if kind.startswith("spare"):
+            spare = next((instance for instance in netlist.instances if instance.name.startswith(args.spare_prefix)
+                          and getattr(models.role(instance.cell), "kind", "") == "scan"), None)
+            if spare is None:
+                raise CannotRun(f"no spare flop named {args.spare_prefix}* to plant {args.plant_fault}")
         faulty = build / f"netlist_{kind}_{index}.v"
-        plant_fault(netlist, target, kind, faulty)
+        plant_fault(netlist, target, kind, faulty, spare)
         say(f"reading {faulty}")
         netlist = Netlist(faulty, args.top)
         chains = read_chains(args.chains)
@@ -694,12 +778,17 @@ def main():
         say(f"{chain.scan_in} traced to {chain.scan_out} through {len(chain.order)} flops, "
             f"links {'invert' if chain.inverted != flops_invert else 'keep polarity'}, "
             f"output {'inverted' if chain.inverted else 'not inverted'}")
-    scan_flops = [instance.name for instance in netlist.instances if getattr(models.role(instance.cell), "kind", "") == "scan"]
-    unchained = [name for name in scan_flops if name not in owners]
+    scan_flops = [instance for instance in netlist.instances if getattr(models.role(instance.cell), "kind", "") == "scan"]
+    spares = [flop for flop in scan_flops if flop.name.startswith(args.spare_prefix)]
+    unchained = [flop.name for flop in scan_flops if flop.name not in owners and not flop.name.startswith(args.spare_prefix)]
     listed = {chain.scan_in for chain in chains}
     unused = sorted(bit for bit, direction in netlist.port_bits.items()
                     if direction == "input" and bus(bit) in {bus(name) for name in listed} and bit not in listed)
-    say(f"{len(scan_flops)} scan flops, {len(unchained)} on no chain")
+    say(f"{len(scan_flops) - len(spares)} scan flops, {len(unchained)} on no chain")
+
+    # Pass over the spare flops, which must stay off the chains, scan_en and the clocks
+    misplaced = spare_faults(netlist, models, spares, owners)
+    say(f"{len(spares)} spare flops skipped")
 
     # Write the models, the testbench and the file list, then simulate
     cycles = max(chain.length for chain in chains) + COMPARED_CYCLES
@@ -731,10 +820,14 @@ def main():
     if unchained:
         failed += 1
         print(f"FAIL {len(unchained)} scan flops on no chain, first {unchained[0]}", flush=True)
+    for fault in misplaced:
+        failed += 1
+        print(f"FAIL spare flop {fault}", flush=True)
     if unused:
         failed += 1
         print(f"FAIL scan inputs with no chain in {args.chains}: {' '.join(unused)}", flush=True)
-    print(f"{'PASS' if not failed else 'FAIL'} scan shift: {len(chosen)} chains judged, {failed} checks failed", flush=True)
+    print(f"{'PASS' if not failed else 'FAIL'} scan shift: {len(chosen)} chains judged, {len(spares)} spare flops skipped, "
+          f"{failed} checks failed", flush=True)
     return 1 if failed else 0
 
 

@@ -198,6 +198,7 @@ set cell_count 0
 set cell_area 0.0
 set hold_count 0
 set hold_area 0.0
+set spare_count 0
 set macro_count 0
 set macro_area 0.0
 set macro_names {}
@@ -217,6 +218,9 @@ foreach inst [$block getInsts] {
         continue
     }
     incr cell_count
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_count
+    }
     set cell_area [expr {$cell_area + $area}]
     set flavour other
     regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour
@@ -308,6 +312,8 @@ foreach {flavour label} {L LVT R RVT SL SLVT other other} {
     report_line [format "%-10s %8d %9s" $label $count [figure [expr {$cell_count ? 100.0 * $count / $cell_count : ""}] %.2f "$label share"]]
 }
 report_line [format "%-10s %8d" total $cell_count]
+report_line [format "%-10s %8d" spares $spare_count]
+report_line [format "%-10s %8d" "without spares" [expr {$cell_count - $spare_count}]]
 
 # Register clock pins of a clock in the mode of commands, by name; the memories are no sinks of the trees
 proc register_pins {clock} {

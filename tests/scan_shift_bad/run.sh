@@ -10,10 +10,11 @@ models=${3:+--cell-models $3}
 build=build/scanshift/faults
 mkdir -p "$build"
 
-# One fault in each clock domain: an open link, two swapped links, a flop held out of shift
+# One fault in each clock domain: an open link, two swapped links, a flop held out of shift. Then a spare flop
+# put on a chain, on scan_en and on a clock. The last three need a spare flop in the netlist.
 caught=0
 missed=0
-for fault in cut:2 swap:9 enable:15; do
+for fault in cut:2 swap:9 enable:15 spare-chain:4 spare-enable:11 spare-clock:15; do
   kind=${fault%%:*}
   index=${fault##*:}
   log=$build/$kind.log
@@ -22,8 +23,12 @@ for fault in cut:2 swap:9 enable:15; do
     --plant-fault "$fault" --build "$build/$kind" > "$log" 2>&1
   status=$?
 
-  # Only a chain failure counts, since status 2 means the check did not run
-  if [ "$status" -eq 1 ] && grep -q "^FAIL scan_in\[$index\] " "$log"; then
+  # Only the expected failure counts, since status 2 means the check did not run
+  case $kind in
+    spare-*) expected="^FAIL spare flop " ;;
+    *) expected="^FAIL scan_in\[$index\] " ;;
+  esac
+  if [ "$status" -eq 1 ] && grep -q "$expected" "$log"; then
     caught=$((caught + 1))
     grep "^scan: fault\|^FAIL" "$log"
   else
