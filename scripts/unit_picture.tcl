@@ -19,101 +19,17 @@ read_def $::env(LAYOUT_DEF)
 puts "unit_picture: read $::env(LAYOUT_DEF)"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set picture unit_picture
 
-# Number the tile columns from the west
-set lane_x {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $deskew_macro} continue
-    if {![regexp {^([^.\\\[]+)\\?\[([0-9]+)\\?\]\.} [$inst getName] -> lane_base lane]} {
-        error "unit_picture: [$inst getName] lies in no lane scope"
-    }
-    set x [[$inst getBBox] xMin]
-    if {![dict exists $lane_x $lane] || $x < [dict get $lane_x $lane]} {
-        dict set lane_x $lane $x
-    }
-}
-if {[dict size $lane_x] != $lane_count} {
-    error "unit_picture: [dict size $lane_x] lanes hold deskew memories, $lane_count expected"
-}
-set column_x [lsort -integer -unique [dict values $lane_x]]
-dict for {lane x} $lane_x {
-    dict set lane_column $lane [lsearch -exact $column_x $x]
-}
-puts "unit_picture: $lane_count lanes in [llength $column_x] tile columns"
-
-# Pick a highlight group for each unit. The viewer has only eight (green, yellow, cyan, magenta, red, dark green,
-# dark magenta, blue), so the short column shares the first column's green over 100 um away, and the GMP engine
-# is drawn as orange marks.
-set column_groups {0 4 7 0}
-set units [list \
-    u_lane_reorder 2 reorder cyan \
-    u_block_packer 6 packer dark_magenta \
-    u_payload_store 1 store yellow \
-    u_gmp_placer 3 placer magenta \
-    $register_file_scope 5 "register file" dark_green \
-    u_gmp_engine mark "GMP engine" orange]
-
-# Colour the lanes by column and the units
-set counts {}
-set marks {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^([^.\\\[]+)\\?\[([0-9]+)\\?\]\.} $name -> base lane] && $base eq $lane_base} {
-        set column [dict get $lane_column $lane]
-        gui::highlight_inst $name [lindex $column_groups [expr {min($column, [llength $column_groups] - 1)}]]
-        dict incr counts "lanes, column [expr {$column + 1}]"
-        continue
-    }
-    set scope [lindex [split $name .] 0]
-    foreach {unit group label color} $units {
-        if {$scope ne $unit} continue
-        if {$group eq "mark"} {
-            lappend marks $inst
-        } else {
-            gui::highlight_inst $name $group
-        }
-        dict incr counts $label
-        break
-    }
-}
-foreach {unit group label color} $units {
-    if {![dict exists $counts $label]} {
-        error "unit_picture: no instance lies in $unit"
-    }
-}
-dict for {label count} $counts {
-    puts "unit_picture: [format %-16s $label] $count instances"
-}
-
-proc center {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-}
-
-# Mark the engine cells
-foreach inst $marks {
-    gui::add_label {*}[center $inst] "\u25a0" center orange 7
-}
-
-# Number the lanes on their west memories
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $deskew_macro || [$inst getOrient] ne "MY"} continue
-    regexp {\[([0-9]+)\\?\]\.} [$inst getName] -> lane
-    gui::add_label {*}[center $inst] $lane center white 14
-}
+# Colour the cells by unit
+source $root/scripts/unit_colors.tcl
 
 # Write the legend below the die. Labels are sized in pixels, so their spacing follows the resolution.
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 set pixel [expr {$resolution / 0.1}]
-set first_name [expr {[llength $column_x] > 3 ? "lanes, first and short column" : "lanes, first column"}]
-set first_line [list $first_name green "lanes, second column" red "lanes, third column" blue "other cells" gray]
-set second_line {}
-foreach {unit group label color} $units {
-    lappend second_line $label $color
-}
-foreach line [list $first_line $second_line] y [list [expr {-3.0 * $pixel}] [expr {-8.0 * $pixel}]] {
+foreach line [list $lane_legend $unit_legend] y [list [expr {-3.0 * $pixel}] [expr {-8.0 * $pixel}]] {
     set x 2.0
     foreach {label color} $line {
         gui::add_label $x $y "\u25a0" "top left" $color 14
