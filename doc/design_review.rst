@@ -5,7 +5,8 @@ The plan of the block was reviewed before any design work by working concrete
 cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans and the design's own
 hazards. R1 to R11 are the findings of that review. C1 to C4 are cases from a
-second review of the plan. Every fix below is in the GMP mapper specification
+second review of the plan. E1 to E7 are findings on the plan of release 1.1,
+which adds spare cells and the revision tie cells. Every fix below is in the GMP mapper specification
 or the GMP mapper interface. The last column says which covering tests have
 run and what they gave, up to the release run (run 24, the sign-off of the
 layout of run 23, whose figures it repeats).
@@ -162,3 +163,67 @@ layout of run 23, whose figures it repeats).
        the mean on the final database and source nothing. The TT and FF
        latencies are the mapper's own, given in the integration notes, since
        no framer figures exist. Closed for the mapper.
+   * - E1
+     - The scan stitch collects every flop with a scan input. A spare flop's
+       clock is tied low, so the stitch stops on it when it looks for the
+       flop's clock port, or would chain a flop that no clock reaches.
+     - high
+     - The stitch passes over the spare prefix and reports the count.
+     - the placement stage of runs 27 to 29 (122 spare flops left off the
+       chains, 16 chains stitched); the floorplan check's ``spare_flops``
+       line and its planted fault of a chained spare (passed, fault caught)
+   * - E2
+     - The tie clean-up after the stitch removes every tie cell whose output
+       has no load, which would take out the spare tie-low and tie-high cells.
+     - medium
+     - The clean-up passes over the spare prefix.
+     - the spare check's count of each type on the final database, 61
+       tie-low and 61 tie-high spares (passed in runs 28 and 29)
+   * - E3
+     - The floorplan check and the scan shift check fail any scan flop that
+       is off the chains or whose scan enable is not on ``scan_en``, so both
+       fail on the spares.
+     - medium
+     - Both pass over the spare prefix, report the spares on a line of their
+       own, and fail a spare flop that is chained, on ``scan_en`` or
+       clocked.
+     - ``make check-floorplan``, ``make scan-shift`` and their planted
+       faults (``floorplan-faults``: 5 caught; ``scan-shift-faults``: 6
+       caught)
+   * - E4
+     - A flop marked dont_touch stops the clock tree builder, so the spare
+       flops can't be held as the logic spares are.
+     - medium
+     - The spare flops are held by their fixed placement status, and the
+       spare check holds every spare's cell, place and orientation against
+       the placement's record.
+     - the clock-tree stage of runs 27 to 29; the spare check and its planted
+       faults (a spare removed, moved, loaded or untied, and a revision tie
+       of the wrong value, each caught)
+   * - E5
+     - The revision tie cells change the register file's read logic, and
+       the synthesized area grows by 0.15%. The floorplan arithmetic then
+       moves the core by a row and every macro with it, which left a short at
+       a store pin in run 27.
+     - high
+     - The core is frozen at the release 1.0 outline, and the floorplan takes
+       it from its settings.
+     - run 28 (no router violation, every macro at its release 1.0 place);
+       the floorplan check's outline line and the die-area goal
+   * - E6
+     - The everyday ``make signoff`` lets a miss stand in ``signoff/pending``,
+       and the timing report reads the same list. A release run held only
+       to those rules could be signed off with an item open.
+     - high
+     - ``make release`` adds the sign-off command's release bars, and the
+       timing report then takes no open item.
+     - the release run of release 1.1 (run record Release 1.1)
+   * - E7
+     - The spares and the new placement move the main figures, and the
+       sign-off command refuses ``--record`` together with ``--release``,
+       so a release run on the old record fails its record check.
+     - medium
+     - The record is renewed by an ordinary run with ``--record`` on the
+       1.1 layout and committed before the release run starts from a fresh
+       clone of that commit.
+     - the record run (run 29) and the record check of the release run

@@ -655,6 +655,14 @@ width to the site. Macro halos are 1.08 um. The figures below rest on the
 cell estimate of 9,500 um² and are estimates until the first synthesis. When
 it gives the real cell area, you rerun the same arithmetic with it.
 
+The outline was frozen with the RTL at release 1.0, with a core of
+176.094 × 117.180 um and a die of 180.414 × 121.500 um. The floorplan takes
+the core from its settings since then, because the revision tie cells of
+release 1.1 grew the synthesized area by 0.15%, and the arithmetic would have
+moved the core by one row and every macro with it. The spare cells go into
+this outline, and the starting utilization of the release 1.1 synthesis is
+62.05%.
+
 .. list-table::
    :header-rows: 1
 
@@ -917,7 +925,8 @@ stitches 16 chains by location after the first global placement. No chain
 crosses a clock domain. Each domain gets chains in proportion to its
 flip-flop count, at least one, and every chain is within 10% of the mean
 length of its domain's chains. No chain ends on the first stage of a
-synchronizer. The shares are fixed with the ports: ``scan_in[5:0]`` and
+synchronizer. The spare flip-flops of the engineering-change clusters are
+scan cells too, but stand outside every chain. The shares are fixed with the ports: ``scan_in[5:0]`` and
 ``scan_out[5:0]`` serve the ``clk_rx`` chains, ``[14:6]`` the ``clk_core``
 chains and ``[15]`` the ``clk_reg`` chain, and within a domain the ports go to
 the chains from west to east. In functional mode each scan port is timed on
@@ -931,6 +940,114 @@ synchronizers pass the raw reset ports. The scan ports (``scan_en``,
 ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``) are declared in the
 RTL with ``scan_out`` tied low, and the sign-off configuration lists them as
 inserted. Shift runs at 200 MHz and capture at 100 MHz.
+
+Engineering changes
+-------------------
+
+The layout holds spare cells, so that a functional fix can be made in the
+metal layers alone once the base layers are committed. The spares stand in
+clusters of one fixed mix, which covers what a small fix needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - In each cluster
+   * - inverter, small and large
+     - ``INVx1``, ``INVx4``
+     - one each
+   * - buffer, small and large
+     - ``BUFx2``, ``BUFx4``
+     - one each
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - one each
+   * - AOI22, OAI22, XOR2
+     - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - one each
+   * - 2:1 multiplexer
+     - ``AO22x1`` with the small inverter on the select
+     - one
+   * - scan flip-flop
+     - ``SDFHx1`` (LVT), the design's own kind
+     - two
+   * - tie-low, tie-high
+     - ``TIELOx1``, ``TIEHIx1``
+     - one each
+
+The kit has no 2:1 multiplexer cell, so ``AO22x1`` stands in for one. Logic
+spares are RVT. Each cluster also has a tie-low cell of its own that holds
+every spare input of the cluster low, flip-flop clocks included. Every spare
+output is left open. A cluster takes two rows and 4.3 um of width.
+
+The clusters stand on a grid of 20 um pitch over the core, and of 12 um over
+the box of the densest ``clk_core`` logic. That box holds the middle 90% of
+the placed cells of the packer, the placer and the GMP engine in each
+direction, and so also takes in the east output registers. Each cluster is
+put at the nearest free place within 10 um of its grid point, outside every
+memory halo, outside a band of 3.24 um in front of each memory's pin edge,
+outside the channel mouths and the east output strip, and off the tap cells.
+Grid points with no such place (inside the memories) get no cluster.
+
+All spares carry the name prefix ``spare_`` (``spare_NN_TYPE`` for cluster
+NN, and ``spare_NN_tie`` with net ``spare_NN_tie_net`` for its tie cell).
+They are put in by the placement stage after global placement and before the
+scan stitch, with a fixed placement status, so that no later stage moves
+them. The logic spares and the tie nets are marked dont_touch. The spare
+flip-flops are not, because the clock tree builder stops at a flip-flop that
+is marked dont_touch. Their fixed status and the spare check hold them
+instead. The scan stitch, the removal of unloaded tie cells, the floorplan
+check and the scan shift check pass over the prefix, and each reports how
+many spares it passed over. A spare flip-flop on a chain, on ``scan_en`` or
+on a clock net fails both scan checks.
+
+The spare check (``make check-spares``) holds the spares on the final
+database as limits. It compares each spare with the record that placement
+writes, and fails on a missing, moved or changed spare, an input off its
+cluster's tie net, a loaded output, a spare flip-flop on a chain or clock, a
+spare in a memory halo or pin field, and a distance above the limit. Its
+planted faults (``make check-spares-faults``) must each fail it. A cell in a
+corner of the core can lie up to 28.8 um from the nearest cluster, because
+clusters near the edges give way to the output strip and the memories, so
+the limit over all cells is 30 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Release 1.1
+   * - clusters
+     - at least 60
+     - 61
+   * - spare cells, the clusters' own tie cells included
+     - 15 a cluster
+     - 915
+   * - largest distance from a standard cell to the nearest spare of each type
+     - 30 um
+     - 26.1 um
+   * - the same for cells of the packer, placer and GMP engine
+     - 20 um
+     - 18.5 um
+
+A fix that needs a flip-flop takes a spare one and clocks it from the tree
+of its domain. The clock pin is taken off the tie net and joined to the
+nearest leaf net of that clock's tree (the output of a leaf buffer, or of a
+clock gate where the new register is gated). The fix's own sign-off run then
+holds skew and hold at the new sink, with spare buffers as hold delay. The
+new flip-flop stays off the scan chains, with ``SE`` and ``SI`` on the tie
+net, unless the fix also reroutes a chain through it, and the scan shift
+check then holds the new chain.
+
+The revision field of the ``ID`` register (bits 7 to 0) comes from one tie
+cell a bit, behind the ``tie_cell`` wrapper in the register file, so that a
+metal-only change can set any revision by rewiring. To change a bit, its load
+is moved from its own tie cell to one of the other value, either another
+revision bit's tie cell or a spare one nearby. The cells are kept through
+synthesis and marked dont_touch in layout, and the spare check holds all
+eight with their values. Release 1.1 keeps the revision at 0x01, so ``ID``
+reads 0x474D5001 as before.
 
 Verification
 ------------

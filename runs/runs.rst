@@ -209,6 +209,42 @@ cell and macro area. The commit is the one whose files made the run.
      - 
      - 0
      - 14,855
+   * - 26 spare cluster grid, four trials
+     - working tree
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 27 first layout with spares, core moved by a row
+     - working tree
+     - routing (ECO stopped at extraction)
+     - 
+     - 
+     - 
+     - 
+     - 3
+     - 
+   * - 28 release 1.1 layout, outline frozen
+     - 8013d3d
+     - GDS
+     - +53.8 (func SS, extracted)
+     - 0
+     - +7.6 (FF)
+     - 
+     - 0
+     - 14,904
+   * - 29 record on the 1.1 layout
+     - ac0d902
+     - GDS, whole sign-off with ``--record``, hand-off: SIGNOFF PASS
+     - +53.8 (func SS, extracted); sign-off +58.5
+     - 0
+     - +7.6 (FF); sign-off +7.3
+     - 
+     - 0
+     - 14,904
 
 Records of the runs that decided something:
 
@@ -230,3 +266,5 @@ Records of the runs that decided something:
   380 ps, and the fix (runs 19 to 23)
 * ``runs/10_release.rst``: the release runs from fresh clones (runs 24 and
   25), release 1.0
+* ``runs/11_spares.rst``: the spare cluster grid, the outline frozen against
+  the revision ties, the 1.1 layout and its record (runs 26 to 29)
