@@ -6,10 +6,12 @@ cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans and the design's own
 hazards. R1 to R11 are the findings of that review. C1 to C4 are cases from a
 second review of the plan. E1 to E7 are findings on the plan of release 1.1,
-which adds spare cells and the revision tie cells. Every fix below is in the GMP mapper specification
-or the GMP mapper interface. The last column says which covering tests have
-run and what they gave, up to the release run (run 24, the sign-off of the
-layout of run 23, whose figures it repeats).
+which adds spare cells and the revision tie cells. Every fix below is in the
+GMP mapper specification or the GMP mapper interface, but those of E6 and E7,
+which are in the make targets and the release procedure. The last column says which covering tests have
+run and what they gave. R1 to R11 and C1 to C4 stand as of the release 1.0
+run (run 24, the sign-off of the layout of run 23, whose figures it repeats),
+and E1 to E7 as of the release 1.1 runs (runs 27 to 30).
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +219,7 @@ layout of run 23, whose figures it repeats).
      - high
      - ``make release`` adds the sign-off command's release bars, and the
        timing report then takes no open item.
-     - the release run of release 1.1 (run record Release 1.1)
+     - the release run of release 1.1 (run 30, run record Release runs)
    * - E7
      - The spares and the new placement move the main figures, and the
        sign-off command refuses ``--record`` together with ``--release``,
@@ -226,4 +228,5 @@ layout of run 23, whose figures it repeats).
      - The record is renewed by an ordinary run with ``--record`` on the
        1.1 layout and committed before the release run starts from a fresh
        clone of that commit.
-     - the record run (run 29) and the record check of the release run
+     - the record run (run 29) and the record check of the release run (run
+       30)

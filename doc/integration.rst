@@ -47,7 +47,7 @@ The three clocks are asynchronous to each other in functional mode. Each tree
 is built to 380 ps of insertion delay at SS, counted as the mean clock arrival
 at the tree's port registers from an edge at the input of the clock pin's
 driver, which the port timing takes to be a ``BUFx4_ASAP7_75t_R``. The table
-gives the means of the release run on extracted wires (from the project's
+gives the means of the release 1.1 run on extracted wires (from the project's
 timing report). The framer's tree must arrive at its own registers within
 10 ps of the ``clk_core`` figure at each corner, and the SerDes and the
 management bus are taken to be clocked the same way for ``clk_rx`` and
@@ -63,19 +63,19 @@ management bus are taken to be clocked the same way for ``clk_rx`` and
      - FF
    * - ``clk_core``
      - 265
-     - 379.3 ps
-     - 281.5 ps
-     - 227.5 ps
+     - 379.6 ps
+     - 283.3 ps
+     - 229.6 ps
    * - ``clk_rx``
      - 160
-     - 379.0 ps
-     - 282.4 ps
-     - 231.0 ps
+     - 380.4 ps
+     - 284.7 ps
+     - 233.8 ps
    * - ``clk_reg``
      - 404
-     - 380.0 ps
-     - 284.3 ps
-     - 231.3 ps
+     - 379.9 ps
+     - 285.1 ps
+     - 232.4 ps
 
 No framer latency at TT and FF is given in the plan, so the TT and FF figures
 above are the ones that the framer's owner must match. A shorter framer tree
@@ -96,7 +96,7 @@ added on its data at the chip level.
 
 In the scan modes one scan clock drives all three clock pins together, from
 one source, at 200 MHz in shift and 100 MHz in capture. The three tree means
-lie within 1.8 ps of each other at SS.
+lie within 0.8 ps of each other at SS.
 
 Port timing
 -----------
@@ -213,3 +213,15 @@ The block has full scan in 16 chains, which do not cross clock domains. Hold
 flip-flop. The tester's input and output delays are 40% of the scan period
 each way. The chain lengths and the order of the flip-flops come with the
 netlist.
+
+Engineering changes
+-------------------
+
+The block holds 61 clusters of spare cells for metal-only fixes, named
+``spare_NN_TYPE``, and the revision bits 7 to 0 of ``ID`` come from one tie
+cell each (``u_reg_file.g_revision[N]``). Spare inputs are tied low and their
+outputs are open, so they add no timing arcs and no loads at the ports. The
+views of the hand-off carry them as placed cells, and a metal-only change of
+the block brings a new GDS, netlist, SPEF and timing model set, which you
+read in place of the old ones. The specification, section Engineering
+changes, gives the cluster mix and how a fix uses it.

@@ -98,7 +98,7 @@ proved equal to the RTL through the placed netlist, all 16 chains shift, and
 no control output is unknown after reset in the four-state simulation.
 
 Sign-off of run 15 (run 16) and the ECO of run 17
-------------------------------------------------
+-------------------------------------------------
 
 Run 16 passed the drop (2.48% on VDD, 1.81% on VSS) and every check but
 two::
@@ -157,3 +157,12 @@ commit 56dbcba, the last that changed ``rtl/``.
 
 The die area is a goal of the sign-off configuration (21,921 um² at most).
 The locked limits do not hold it yet.
+
+For release 1.1 the RTL took one change with a stated reason, in commit
+0b807ba: the revision bits of ``ID`` come from one tie cell each, behind the
+``tie_cell`` wrapper, so that a metal-only change can set the revision. The
+function is unchanged (``ID`` still reads 0x474D5001 in the bench, and the
+equivalence proof of run 29 holds the final netlist to this RTL). It
+synthesizes to 52,269 cells and 7,595 um². The outline stays the frozen one
+above, which the floorplan now takes from its settings (run record Spare cells
+and the revision ties).

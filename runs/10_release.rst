@@ -5,7 +5,9 @@ The release run is ``make signoff`` in a fresh clone of the repository with
 an empty ``build/`` and an empty home folder, as a new user would run it. It
 builds the flow to GDS, runs the whole sign-off, the timing and hold reports,
 the scan-shift and four-state reset checks, the equivalence proof of the final
-netlist and the hand-off views, and fails if any part failed.
+netlist and the hand-off views, and fails if any part failed. From release
+1.1 on it is ``make release``, the same under the sign-off command's release
+bars, with the spare check among the parts.
 
 Run 24, commit bc45f72
 ----------------------
@@ -105,3 +107,52 @@ Not checked in the release runs: the mutant runs leave survivors 19, 91, 92,
 104 and 105 (the mutant record gives the reasons), the DRC deck ran on 50 of
 247 windows, and power and IR drop rest on the memories' stated power and
 typical-only views.
+
+Run 30, release 1.1, commit 7247107
+-----------------------------------
+
+The record had been renewed on the 1.1 layout by run 29 and committed. The
+release run was ``make release`` in a fresh clone of 7247107 beside the
+locked limits, with an empty ``build/`` and an empty home folder, so the lock
+check applied. The flow repeated run 29's layout exactly, with the same final
+DEF byte for byte (synthesis 13 s, placement 23 s, clock trees 234 s,
+routing 176 s, ECO 149 s, GDS 94 s). The sign-off command ran under its
+release bars and ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 3856 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS gmp_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The timing report ran with the release bars too and took no open item
+(``timing: release bars, the open items of signoff/pending are not taken``).
+Every part of the project's own sign-off passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - timing report
+     - 33 limits read, 0 missed
+   * - hold report
+     - 10 of 10 hold limits met
+   * - spare check
+     - every limit met: 61 clusters, 915 of 915 spares as recorded, 1,830
+       inputs tied, 854 outputs unloaded, 26.1 and 18.5 um, 8 revision ties
+   * - scan shift
+     - 16 chains judged, 122 spare flops skipped, 0 checks failed
+   * - reset check
+     - every checked output known and at its idle value after reset
+   * - equivalence
+     - RTL with the placed netlist and the placed with the final netlist,
+       both EQUIVALENT (exit 0)
+   * - hand-off
+     - views written and read back; timing model check 0 arcs outside the
+       tolerance, at most 9.9 ps pessimistic (``reg_addr[15]`` setup at SS)
+
+The mutant runs left the same five survivors as release 1.0 (19, 91, 92, 104
+and 105). The hold report of this run is ``doc/hold_report.rst``, and the
+layout picture of the README was drawn from this run's final DEF. CI passed
+26 of 26 steps in another fresh clone of 7247107 with an empty home folder.

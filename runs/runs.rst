@@ -5,7 +5,7 @@ Each row is one run of the flow at full size. Slack is at SS with 5% OCV and
 the clock uncertainty, setup on ``clk_core`` unless a note says otherwise,
 hold on ideal clocks before the clock tree and at FF after it. From run 7 on,
 slack is the ECO stage's, on extracted wires, and DRC is the count of router
-violations; sign-off runs 9, 12, 14, 16, 18, 24 and 25 are in the records. Area is the placed standard
+violations; sign-off runs 9, 12, 14, 16, 18, 24, 25, 29 and 30 are in the records. Area is the placed standard
 cell and macro area. The commit is the one whose files made the run.
 
 .. list-table::
@@ -245,6 +245,15 @@ cell and macro area. The commit is the one whose files made the run.
      - 
      - 0
      - 14,904
+   * - 30 release 1.1, fresh clone, release bars
+     - 7247107
+     - GDS, whole sign-off with ``--release``, hand-off: SIGNOFF PASS
+     - +53.8 (func SS, extracted); sign-off +58.5
+     - 0
+     - +7.6 (FF); sign-off +7.3
+     - 
+     - 0
+     - 14,904
 
 Records of the runs that decided something:
 
@@ -265,6 +274,6 @@ Records of the runs that decided something:
 * ``runs/09_insertion_delay.rst``: why the extracted trees came out short of
   380 ps, and the fix (runs 19 to 23)
 * ``runs/10_release.rst``: the release runs from fresh clones (runs 24 and
-  25), release 1.0
+  25, release 1.0, and run 30, release 1.1)
 * ``runs/11_spares.rst``: the spare cluster grid, the outline frozen against
   the revision ties, the 1.1 layout and its record (runs 26 to 29)
