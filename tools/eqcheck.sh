@@ -14,7 +14,7 @@ shift 4
 rtl=("$@")
 
 # Work in the real folder, since the checker refuses paths through links
-work=$(realpath -m build)/equivalence
+work=$(realpath -m "${EQUIVALENCE_WORK:-build/equivalence}")
 rm -rf "$work"
 mkdir -p "$work/in"
 cd "$work"

@@ -22,5 +22,7 @@ SIMULATE_NETLIST_OPTIONS := -nospecify --build-threads 2
 EQUIVALENCE_NETLIST ?= $(FINAL_NETLIST)
 
 .PHONY: equivalence
+EQUIVALENCE_WORK ?= build/equivalence
+EQUIVALENCE_PLACED ?= $(PLACE_DB:.odb=.v)
 equivalence: final
-	bash tools/eqcheck.sh $(EQUIVALENCE_NETLIST) $(PLACE_DB:.odb=.v) $(FLOW_BUILD)/synth/stages $(PLATFORM_DIR)/lib/NLDM $(RTL_FILES)
+	EQUIVALENCE_WORK=$(EQUIVALENCE_WORK) bash tools/eqcheck.sh $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_PLACED) $(FLOW_BUILD)/synth/stages $(PLATFORM_DIR)/lib/NLDM $(RTL_FILES)
