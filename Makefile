@@ -64,13 +64,15 @@ reset-x-faults: $(RESET_X_NETLIST)
 # Scan shift through every chain of the final netlist, and the same check on planted faults
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_CHAINS ?= $(FLOW_BUILD)/reports/scan_chains.txt
+CHANGE_RECORD ?=
 
 scan-shift: $(SCAN_NETLIST)
-	$(NETLIST_SIM_ENV) python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	  --cell-models $(PLATFORM_DIR)/verilog/stdcell
+	$(NETLIST_SIM_ENV) CHANGE_RECORD=$(CHANGE_RECORD) python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) \
+	  --chains $(SCAN_CHAINS) --cell-models $(PLATFORM_DIR)/verilog/stdcell
 
 scan-shift-faults: $(SCAN_NETLIST)
-	$(NETLIST_SIM_ENV) bash tests/scan_shift_bad/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(PLATFORM_DIR)/verilog/stdcell
+	$(NETLIST_SIM_ENV) CHANGE_RECORD=$(CHANGE_RECORD) bash tests/scan_shift_bad/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS) \
+	  $(PLATFORM_DIR)/verilog/stdcell
 
 # Timing, hold buffers, clock trees and cell mix at every mode and corner, TT included; status 2 is a missed
 # limit, which check_timing_report.py holds against the open items
@@ -82,8 +84,10 @@ TIMING_NETLIST ?= $(SYNTH_NETLIST)
 timing-report: $(TIMING_DB)
 	rm -f $(TIMING_REPORT)
 	status=0; PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(FLOW_THREADS) STAGE_INPUT=$(TIMING_DB) REPORT=$(TIMING_REPORT) \
-	  SYNTH_NETLIST=$(TIMING_NETLIST) $(LAYOUT) scripts/timing_report.tcl || status=$$?; [ $$status -eq 0 ] || [ $$status -eq 2 ]
-	python3 scripts/check_timing_report.py $(TIMING_REPORT) signoff/pending $(if $(RELEASE),--release)
+	  SYNTH_NETLIST=$(TIMING_NETLIST) CHANGE_RECORD=$(CHANGE_RECORD) $(LAYOUT) scripts/timing_report.tcl || status=$$?; \
+	  [ $$status -eq 0 ] || [ $$status -eq 2 ]
+	python3 scripts/check_timing_report.py $(TIMING_REPORT) signoff/pending $(if $(RELEASE),--release) \
+	  $(if $(CHANGE_RECORD),--change)
 
 # The report's limits on bad copies of the final database, each of which must fail
 timing-report-faults: $(TIMING_DB)
@@ -96,10 +100,10 @@ SPARE_RECORD ?= $(FLOW_BUILD)/reports/spares.tsv
 
 .PHONY: check-spares check-spares-faults
 check-spares: $(SPARE_DB)
-	STAGE_INPUT=$(SPARE_DB) SPARE_RECORD=$(SPARE_RECORD) $(LAYOUT) scripts/check_spares.tcl
+	CHANGE_RECORD=$(CHANGE_RECORD) STAGE_INPUT=$(SPARE_DB) SPARE_RECORD=$(SPARE_RECORD) $(LAYOUT) scripts/check_spares.tcl
 
 check-spares-faults: $(SPARE_DB)
-	bash tests/spares_bad/run.sh $(SPARE_DB) $(SPARE_RECORD) $(BACKEND_BUILD)/spares_bad
+	CHANGE_RECORD=$(CHANGE_RECORD) bash tests/spares_bad/run.sh $(SPARE_DB) $(SPARE_RECORD) $(BACKEND_BUILD)/spares_bad
 
 # Hold slack and hold-buffer share by mode and corner, from the last timing report of the same database
 HOLD_REPORT ?= $(dir $(TIMING_REPORT))hold_$(basename $(notdir $(TIMING_DB))).rst
@@ -138,10 +142,14 @@ unit-picture: $(UNIT_PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(UNIT_PICTURE_DEF) \
 	  UNIT_IMAGE=$(UNIT_PICTURE) openroad -gui -exit scripts/unit_picture.tcl
 
-# Layout picture for the README from the last layout: units, clock trunks, upper power straps and spare cells
+# Layout picture for the README from the last layout: units, clock trunks, upper power straps and spare cells,
+# and with CHANGE_RECORD set, the spares that the change takes
 PICTURE_DEF ?= $(FINAL_DEF)
 PICTURE ?= doc/images/layout.png
 picture: $(PICTURE_DEF)
 	mkdir -p $(dir $(PICTURE))
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_IMAGE=$(PICTURE) \
-	  LAYOUT_RESOLUTION=0.25 openroad -gui -exit scripts/layout_image.tcl
+	  CHANGE_RECORD=$(CHANGE_RECORD) LAYOUT_RESOLUTION=0.25 openroad -gui -exit scripts/layout_image.tcl
+
+# Revision 0x02, a metal-only change on this release
+include flow/rev02.mk
