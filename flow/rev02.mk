@@ -30,7 +30,7 @@ REV02_MAKE = $(MAKE) --no-print-directory REV02_SUBMAKE=1 CONFIG=$(REV02_CONFIG)
   BACKEND_BUILD=$(REV02_BACKEND) RTL_FILES="$(REV02_RTL)" CHANGE_RECORD=$(REV02_RECORD) \
   EQUIVALENCE_WORK=$(REV02_BUILD)/equivalence EQUIVALENCE_SYNTH=$(REV02_SYNTH) $(foreach file,$(REV02_BUILT),-o $(file))
 
-.PHONY: rev02 rev02-sources rev02-synth rev02-bench rev02-sim rev02-equivalence-fault signoff-rev02 release-rev02 rev02-masks \
+.PHONY: rev02 rev02-sources rev02-synth rev02-bench rev02-sim rev02-model-check rev02-equivalence-fault signoff-rev02 release-rev02 rev02-masks \
   rev02-masks-faults rev02-abstract-faults
 
 ifndef REV02_SUBMAKE
@@ -58,6 +58,10 @@ $(REV02_SYNTH): $(REV02_DESIGN)
 # Every bench run on the patched copy in the project's own simulator
 rev02-sim: $(REV02_DESIGN)
 	SIMULATE="$(SIMULATE)" DESIGN_JSON=$(REV02_DESIGN) BENCH_BUILD=$(REV02_BUILD)/sim bash scripts/run_bench.sh
+
+# The patched reference model's self-test, with the planted fault of the new bit among the others
+rev02-model-check: $(REV02_DESIGN)
+	MODEL=$(REV02_SOURCES)/model/gmp_model.py MODEL_PLANTS=align-lost bash scripts/check_model.sh
 
 rev02-bench: $(REV02_DESIGN)
 	signoff run $(REV02_CONFIG) --only lock,design,bench -j $(SIGNOFF_THREADS) --out $(REV02_BUILD)/signoff/bench

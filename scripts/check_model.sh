@@ -3,17 +3,18 @@
 
 set -u
 status=0
+model=${MODEL:-model/gmp_model.py}
 
 # Check the model on good inputs
 echo "model: self-test"
-if ! python3 model/gmp_model.py --self-test; then
+if ! python3 "$model" --self-test; then
   status=1
 fi
 
 # Expect each planted fault to fail
-for plant in crc8 crc5 frame stuff first-block decoy writes; do
+for plant in crc8 crc5 frame stuff first-block decoy writes ${MODEL_PLANTS:-}; do
   echo "model: planted $plant"
-  if python3 model/gmp_model.py --self-test --plant "$plant" > /dev/null; then
+  if python3 "$model" --self-test --plant "$plant" > /dev/null; then
     echo "model: planted $plant was not caught"
     status=1
   fi
