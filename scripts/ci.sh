@@ -57,6 +57,21 @@ step spares-faults make check-spares-faults
 step handoff make handoff
 step timing-model-wrong-corner make timing-model-wrong-corner
 
+# Revision 0x02: its bench on the patched copy, the metal-only stage on the base database, and its own checks
+step rev02-bench make rev02-bench
+step rev02-model make rev02-model-check
+step rev02-stage make rev02
+step rev02-frozen signoff run signoff/gmp_mapper_rev02.toml --only frozen --out build/rev02/signoff/frozen
+step rev02-equivalence make rev02-equivalence
+step rev02-equivalence-fault make rev02-equivalence-fault
+step rev02-scan-shift make rev02-scan-shift
+step rev02-scan-shift-faults make rev02-scan-shift-faults
+step rev02-timing-report make rev02-timing-report
+step rev02-spares make rev02-check-spares
+step rev02-spares-faults make rev02-check-spares-faults
+step rev02-reset-x make rev02-reset-x
+step rev02-masks make rev02-masks
+
 echo "ci: missed:${missed:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
