@@ -6,12 +6,14 @@ cases through it: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans and the design's own
 hazards. R1 to R11 are the findings of that review. C1 to C4 are cases from a
 second review of the plan. E1 to E7 are findings on the plan of release 1.1,
-which adds spare cells and the revision tie cells. Every fix below is in the
+which adds spare cells and the revision tie cells. G1 to G5 are findings on
+the plan of release 1.2, the metal-only change of revision 0x02. Every fix below is in the
 GMP mapper specification or the GMP mapper interface, but those of E6 and E7,
 which are in the make targets and the release procedure. The last column says which covering tests have
 run and what they gave. R1 to R11 and C1 to C4 stand as of the release 1.0
 run (run 24, the sign-off of the layout of run 23, whose figures it repeats),
-and E1 to E7 as of the release 1.1 runs (runs 27 to 30).
+E1 to E7 as of the release 1.1 runs (runs 27 to 30), and G1 to G5 as of the
+release 1.2 runs (runs 31 to 33).
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +232,61 @@ and E1 to E7 as of the release 1.1 runs (runs 27 to 30).
        clone of that commit.
      - the record run (run 29) and the record check of the release run (run
        30)
+   * - G1
+     - The scan-shift and spare checks fail every spare flip-flop that is on
+       a chain, on ``scan_en`` or clocked, so the new ``ALIGN_LOST`` register
+       fails both on a correct layout. Passing over taken spares by name
+       alone would let an untaken spare onto a chain unseen.
+     - high
+     - Both checks read the change's record. A taken spare is judged pin by
+       pin against the record, the chain file of the change holds the new
+       length, and every other spare is judged as before.
+     - ``make rev02-check-spares`` and ``make rev02-scan-shift`` on the
+       changed layout, and their planted faults (19 and 9 cases, an untaken
+       spare on a chain and a taken spare wired otherwise among them)
+   * - G2
+     - The project's proof pairs registers by name between the placed and the
+       final netlist, and the base's placed netlist has no ``ALIGN_LOST``.
+       The patched RTL against the placed netlist with the change's edits
+       found no relation (INCONCLUSIVE at a 300 s budget), because that
+       netlist keeps the base's synthesis of the register file.
+     - high
+     - The edit list is applied to the base's placed netlist too, and the
+       proof goes from the patched RTL to its own synthesis, from there to
+       the edited placed netlist with registers paired by name (the taken
+       flip-flop named in the proof's copy after the register its record
+       gives), and from there to the final netlist.
+     - ``make rev02-equivalence`` (three steps, each exit 0) and
+       ``make rev02-equivalence-fault`` (one wrong edit, refused with exit 1)
+   * - G3
+     - The spare limits of release 1.1 are 60 of each type. One change that
+       takes a NOR2 leaves 60, so a second change that takes another from a
+       different cluster breaks the limit if it is held over the untaken
+       spares, and a change with no budget can drain a whole area.
+     - medium
+     - The limits hold over the spares as placed, and the figures left
+       after the change are reported beside them. The budget (nine cells
+       from one cluster) was set from a gate count before the stage was
+       written, and the record holds it.
+     - the spare check on the changed layout: 7 of 9 cells and 1 of 1
+       cluster taken, 60 clusters whole
+   * - G4
+     - Moving bit 0's load onto bit 1's tie-low cell leaves a tie-high cell
+       named for bit 0 that now drives bit 1. A check of each bit's own tie
+       cell reads revision 0x01 on a correct 0x02 layout.
+     - medium
+     - Each bit is judged by the tie cell that drives its load, with the
+       moved loads named in the record, against the record's revision.
+     - the spare check's revision section on the changed layout (8 of 8),
+       and the planted fault of a bit left at its old value
+   * - G5
+     - Routing the changed nets on the routed database lets the router move
+       neighbouring wires and the clock trunks on any layer, and lowering the
+       top layer afterwards stops at the old guides, so masks above M5 would
+       change.
+     - high
+     - The changed nets are routed in a scratch session from the base's DEF
+       in which every other net is held as special shapes, with M5 as the
+       top layer, and only their wiring is spliced into the base's DEF.
+     - ``[frozen]`` with V5 to M9 held (16 of 16) and ``make rev02-masks``
+       (eight masks from V1 to M5 changed, none above)

@@ -225,3 +225,32 @@ views of the hand-off carry them as placed cells, and a metal-only change of
 the block brings a new GDS, netlist, SPEF and timing model set, which you
 read in place of the old ones. The specification, section Engineering
 changes, gives the cluster mix and how a fix uses it.
+
+Revision 0x02
+~~~~~~~~~~~~~
+
+Release 1.2 is revision 0x02 of the block, a metal-only change on the release
+1.1 base layers that adds ``ALIGN_LOST`` to ``CORE_STATUS`` (see the
+interface's register map). ``ID`` reads 0x474D5002. The outline, pins,
+abstract and clock tree are those of release 1.1, and the LEF abstract of
+1.2 compares equal to that of 1.1 pin by pin. Read the new GDS, netlists,
+SPEF, constraints and timing models in place of the release 1.1 ones.
+
+A layer-by-layer comparison of the two GDS (``make rev02-masks``) gives the
+masks that the change cuts again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - Layers
+   * - changed
+     - V1, M2, V2, M3, V3, M4, V4, M5
+   * - unchanged
+     - every base layer (well, fin, gate, gate cut, active, select and
+       threshold implants, LIG, LISD, V0, SDT), M1, V5, M6, V6, M7, V7, M8, V8,
+       M9, and the pin and label layers
+
+M1 gains seven shapes that lie inside existing M1, so its mask is unchanged.
+The scan chain of ``scan_in[15]`` grows from 796 to 797 flip-flops, and its
+output is inverted against release 1.1. Your test patterns must follow both.

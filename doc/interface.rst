@@ -429,9 +429,9 @@ Registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x474D5001
+     - 0x474D5002
      - bits 31 to 8 the identifier 0x474D50 ("GMP"); bits 7 to 0 the
-       revision, 0x01 in release 1.1
+       revision, 0x02 in release 1.2 and 0x01 in releases 1.0 and 1.1
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -457,7 +457,8 @@ Registers
      - ``CORE_STATUS``
      - RO
      - 0
-     - bit 0 ``ALIGNED``, bit 1 ``CSF`` (the value of ``pay_csf``)
+     - bit 0 ``ALIGNED``, bit 1 ``CSF`` (the value of ``pay_csf``), bit 2
+       ``ALIGN_LOST`` (revision 0x02, cleared when read); bits 31 to 3 read 0
    * - 0x0018
      - ``JUSTIFICATION``
      - RO
@@ -482,6 +483,14 @@ Registers
 RC counters saturate at 0xFFFF and clear when read. An event that meets a read
 of its counter on one edge is not lost: the read returns the count before the
 event and the counter holds 1 afterwards.
+
+``ALIGN_LOST`` reads 1 once alignment has been lost since the last read of
+``CORE_STATUS``. It is set by each loss that ``ALIGN_LOSS`` counts, on the
+same ``clk_reg`` edge as the count, and a read of ``CORE_STATUS`` clears it. A
+loss that meets the read on one edge follows the rule of the counters: the
+read returns the bit before the edge, and the bit holds 1 afterwards.
+``rst_reg_n`` clears it. Revision 0x01 has no such bit, and bit 2 reads 0
+there. You can tell the revisions apart by the low byte of ``ID``.
 
 Status registers follow the other domains through synchronizers, so they lag
 by up to four ``clk_reg`` cycles plus two cycles of the source clock.

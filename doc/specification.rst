@@ -1049,6 +1049,92 @@ synthesis and marked dont_touch in layout, and the spare check holds all
 eight with their values. Release 1.1 keeps the revision at 0x01, so ``ID``
 reads 0x474D5001 as before.
 
+Revision 0x02
+~~~~~~~~~~~~~
+
+Revision 0x02 adds ``ALIGN_LOST``, bit 2 of ``CORE_STATUS``, as a metal-only
+change on the release 1.1 layout (see the interface's register map for its
+behaviour). Its base layers, placement, pins, clock tree and every shape from
+V5 up are those of release 1.1, which the build makes first and leaves
+unchanged. The change is a record of connections, each given by instance and
+pin, which the build applies to a copy of the base. The RTL, bench and model
+changes are patches beside the record, applied to copies in the build folder.
+
+The function needs the read strobe of ``CORE_STATUS``, one register and an OR
+into the read data. The synthesized base already has the inverted read accept
+and a decode of "address is not 0x0014", so the strobe takes one NOR2. The
+register's next state is ``!reset && (loss || (bit && !strobe))``, which maps
+onto an AOI22 and an OAI22 with paired inputs, and the read data takes an
+AO22. With the two inverters that give the bit and the strobe's inverse, that
+is six gates and one flip-flop. The budget was set at nine cells from one
+cluster, the other two for hold delay at the new register. The change took
+seven cells of cluster 27, the cluster nearest the register file's read
+logic, so 60 clusters stay whole, every logic type keeps 60 spares and the
+flip-flops keep 121.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Role
+     - Inputs
+   * - ``spare_27_nor2``
+     - read strobe of ``CORE_STATUS``
+     - inverted read accept (output of ``u_reg_file._3480_``), address not
+       0x0014 (output of ``u_reg_file._2655_``)
+   * - ``spare_27_inv_small``
+     - strobe, inverted
+     - the strobe
+   * - ``spare_27_flop_a``
+     - the ``ALIGN_LOST`` register
+     - next state, clock leaf ``clknet_leaf_6_clk_reg_root_net_free_net``,
+       ``scan_en`` and the chain
+   * - ``spare_27_inv_large``
+     - register value
+     - the register's ``QN``
+   * - ``spare_27_aoi22``
+     - set or hold, inverted
+     - loss event (output of ``u_reg_file._3019_``) on both A pins, the
+       register value and the inverted strobe
+   * - ``spare_27_oai22``
+     - next state, cleared in reset
+     - the active-high management reset (``rebuffer2670``) and the set or
+       hold term, each on both pins of a pair
+   * - ``spare_27_mux2``
+     - read data bit 2
+     - strobe and register value, and the old next state of
+       ``reg_rdata[2]`` (output of ``u_reg_file._4268_``) on both B pins
+
+Each tap is the net that carries the term in the base. The read accept
+already holds the request, the acknowledge and the reset. The address term is the decoder's own output
+for 0x0014, which selects ``ALIGNED`` and ``CSF`` today. The loss event is
+the output of the ``ALIGN_LOSS`` counter's event register, after the inverter
+that feeds the counter, so the bit sees every event that the counter counts.
+The reset tap is a copy of the register file's own reset, the same that clears
+the counters, taken from a three-load inverter near the cluster. The read data
+term is the complete next state of ``reg_rdata[2]``, so every other register's
+bit 2 reads as before. Each tapped net keeps all its loads.
+
+The new register is clocked from the free management tree, as the
+``ALIGN_LOSS`` counter is, on the leaf net of its scan neighbours. It joins
+the ``clk_reg`` chain (``scan_in[15]``) between ``count[3][4]`` and
+``count[3][3]``, so that chain grows from 796 to 797 flip-flops and its
+output is inverted once more. Its ``SE`` is on the ``scan_en`` net of
+``count[3][4]``.
+
+The revision is set by moving the loads of bits 0 and 1 to each other's tie
+cell: bit 0's load goes to the tie-low cell of bit 1, and bit 1's load to the
+tie-high cell of bit 0. No spare tie cell is taken.
+
+The nets are routed in a scratch session from the base's DEF. Every net that
+the change leaves alone is made special there, with its wires and vias as
+special shapes, and the 18 changed nets are routed on M2 to M5 around them.
+Their routing is then spliced into the base's DEF, so every other net keeps
+its base routing exactly. Only the masks up to M5 change.
+Hold at the new register and at the rewired chain inputs was met without
+delay cells (19.3 ps at FF in the project's timer), so the two cells kept for
+hold delay were not taken.
+
 Verification
 ------------
 
@@ -1114,6 +1200,15 @@ routed netlists and measures coverage and mutants from the same runs.
      - each stream in turn loses block lock alone and comes back as the
        latest lane while a neighbour keeps lock with 15 invalid headers,
        among marker-shaped blocks of no lane
+   * - ``+test=align_lost``
+     - revision 0x02 only: ``ID``, no set over a quiet time, set by a loss
+       and cleared by a read, the management reset, and a loss that meets
+       the read on one edge, forced by stopping ``clk_reg`` while the loss
+       waits at the synchronizer
+
+In revision 0x02 every run holds bit 2 of ``CORE_STATUS`` exactly, from a
+shadow of the bit that the losses the bench causes set and each read
+clears.
 
 The lane deskew protocol and the Cm hand-off are model-checked in Murphi
 before their RTL is written. You run both with ``make model``, which CI does
