@@ -115,12 +115,13 @@ hold-report:
 # Whole sign-off, the project's own checks and the hand-off views, outside CI. Every part runs, and the target
 # fails if any part failed.
 SIGNOFF_PARTS := timing-report hold-report check-spares scan-shift reset-x equivalence handoff
+SIGNOFF_LOGS ?= build/logs
 
 signoff: gds
-	@mkdir -p build/logs; status=0; \
-	bash -o pipefail -c 'signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) 2>&1 | tee build/logs/signoff.log' || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	bash -o pipefail -c 'signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) 2>&1 | tee $(SIGNOFF_LOGS)/signoff.log' || status=1; \
 	for part in $(SIGNOFF_PARTS); do \
-	  $(MAKE) --no-print-directory $$part 2>&1 | tee build/logs/$$part.log; \
+	  $(MAKE) --no-print-directory $(SIGNOFF_PART_FLAGS) $$part 2>&1 | tee $(SIGNOFF_LOGS)/$$part.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || { echo "signoff: $$part failed"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every part passed"; else echo "signoff: a part failed"; fi; \

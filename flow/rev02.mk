@@ -26,11 +26,22 @@ REV02_SYNTH := $(REV02_FLOW)/synth/gmp_mapper.v
 REV02_BUILT := $(REV02_FINAL_DB) $(REV02_FINAL_DEF) $(REV02_FINAL_NETLIST) $(REV02_FINAL)/gmp_mapper.pg.v \
   $(REV02_FINAL_GDS) $(REV02_SYNTH) $(REV02_FLOW)/hash/synth.sha256 $(REV02_BACKEND)/hash/final.sha256 \
   $(REV02_BACKEND)/hash/gds.sha256
-REV02_MAKE = $(MAKE) --no-print-directory REV02_SUBMAKE=1 CONFIG=$(REV02_CONFIG) FLOW_BUILD=$(REV02_FLOW) \
+REV02_OLD = $(foreach file,$(REV02_BUILT),-o $(file))
+REV02_MAKE = $(MAKE) --no-print-directory REV02_SUBMAKE=1 LAYOUT_FROZEN=1 SIGNOFF_PART_FLAGS="$(REV02_OLD)" \
+  SIGNOFF_LOGS=$(REV02_BUILD)/logs \
+  CONFIG=$(REV02_CONFIG) FLOW_BUILD=$(REV02_FLOW) \
   BACKEND_BUILD=$(REV02_BACKEND) RTL_FILES="$(REV02_RTL)" CHANGE_RECORD=$(REV02_RECORD) \
-  EQUIVALENCE_WORK=$(REV02_BUILD)/equivalence EQUIVALENCE_SYNTH=$(REV02_SYNTH) $(foreach file,$(REV02_BUILT),-o $(file))
+  EQUIVALENCE_WORK=$(REV02_BUILD)/equivalence EQUIVALENCE_SYNTH=$(REV02_SYNTH) $(REV02_OLD)
 
-.PHONY: rev02 rev02-sources rev02-synth rev02-bench rev02-sim rev02-model-check rev02-equivalence-fault signoff-rev02 release-rev02 rev02-masks \
+# Run one stage of the change, with its log and run time in the change's back-end folder
+define rev02_stage
+	@mkdir -p $(REV02_BACKEND)/logs
+	@echo "rev02: $(1) started"
+	@start=$$(date +%s); bash -o pipefail -c '$(2) 2>&1 | tee $(REV02_BACKEND)/logs/$(1).log' \
+	  && echo "rev02: $(1) done in $$(( $$(date +%s) - start )) s" | tee -a $(REV02_BACKEND)/logs/runtimes.log
+endef
+
+.PHONY: rev02 rev02-picture rev02-sources rev02-synth rev02-bench rev02-sim rev02-model-check rev02-equivalence-fault signoff-rev02 release-rev02 rev02-masks \
   rev02-masks-faults rev02-abstract-faults
 
 ifndef REV02_SUBMAKE
@@ -73,7 +84,7 @@ $(REV02_BACKEND)/hash/eco.sha256: $(FINAL_DB) flow-hash-FORCE
 
 $(REV02_ECO)/gmp_mapper.odb: $(REV02_BACKEND)/hash/eco.sha256
 	@mkdir -p $(REV02_ECO)
-	$(call backend_stage,metal_eco,PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(FLOW_THREADS) STAGE_INPUT=$(FINAL_DEF) \
+	$(call rev02_stage,metal_eco,PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(FLOW_THREADS) STAGE_INPUT=$(FINAL_DEF) \
 	  STAGE_OUTPUT=$(REV02_ECO)/routed.def CHANGE_RECORD=$(REV02_RECORD) $(LAYOUT) flow/metal_eco.tcl)
 	python3 scripts/splice_def.py $(FINAL_DEF) $(REV02_ECO)/routed.def $(REV02_ECO)/changed_nets.txt \
 	  $(REV02_ECO)/gmp_mapper.def
@@ -85,7 +96,7 @@ $(REV02_BACKEND)/hash/final.sha256: $(REV02_ECO)/gmp_mapper.odb flow-hash-FORCE
 
 $(REV02_FINAL_DB): $(REV02_BACKEND)/hash/final.sha256
 	@mkdir -p $(REV02_FINAL)
-	$(call backend_stage,final,$(LAYOUT_ENV) STAGE_INPUT=$(REV02_ECO)/gmp_mapper.odb STAGE_OUTPUT=$@ $(LAYOUT) flow/finish.tcl)
+	$(call rev02_stage,final,$(LAYOUT_ENV) STAGE_INPUT=$(REV02_ECO)/gmp_mapper.odb STAGE_OUTPUT=$@ $(LAYOUT) flow/finish.tcl)
 
 $(REV02_FINAL_DEF) $(REV02_FINAL_NETLIST) $(REV02_FINAL)/gmp_mapper.pg.v: $(REV02_FINAL_DB)
 
@@ -93,7 +104,7 @@ $(REV02_BACKEND)/hash/gds.sha256: $(REV02_FINAL_DB) flow-hash-FORCE
 	$(call input_hash,$(REV02_FINAL_DEF) flow/stream.py)
 
 $(REV02_FINAL_GDS): $(REV02_BACKEND)/hash/gds.sha256
-	$(call backend_stage,gds,klayout -zz -r flow/stream.py -rd in_def=$(REV02_FINAL_DEF) -rd out_gds=$@ -rd platform=$(PLATFORM_DIR))
+	$(call rev02_stage,gds,klayout -zz -r flow/stream.py -rd in_def=$(REV02_FINAL_DEF) -rd out_gds=$@ -rd platform=$(PLATFORM_DIR))
 
 # The same edits on the base's placed netlist, for the equivalence proof through it
 $(REV02_PLACED_NETLIST): $(PLACE_DB) $(REV02_RECORD) flow/change_record.tcl flow/apply_change.tcl
@@ -132,6 +143,10 @@ signoff-rev02: rev02 $(FINAL_GDS) $(HANDOFF_LEF)
 
 release-rev02: rev02 $(FINAL_GDS) $(HANDOFF_LEF)
 	$(REV02_MAKE) signoff SIGNOFF_PARTS="$(REV02_PARTS)" SIGNOFF_FLAGS=--release RELEASE=1
+
+# Layout picture of the change, with the cluster that it took marked
+rev02-picture: rev02
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(REV02_FINAL_DEF) CHANGE_RECORD=$(REV02_RECORD)
 
 # One of the project's checks on the changed database, as in make rev02-timing-report
 rev02-%: rev02
