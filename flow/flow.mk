@@ -60,7 +60,7 @@ $(FLOW_BUILD)/hash/floorplan.sha256: $(SYNTH_NETLIST) flow-hash-FORCE
 	$(call input_hash,$(SYNTH_NETLIST) $(CONSTRAINTS) $(STAGE_SCRIPTS) flow/floorplan.tcl flow/settings/floorplan.tcl)
 
 $(FLOORPLAN_DB): $(FLOW_BUILD)/hash/floorplan.sha256
-	@$(if $(LAYOUT_FROZEN),echo "flow: $(FLOW_BUILD) takes no new layout, its database is a change's"; exit 1,true)
+	@$(if $(LAYOUT_FROZEN),echo "flow: $(FLOW_BUILD) takes no new layout because its database is a change"; exit 1,true)
 	$(call run_stage,floorplan,$(LAYOUT_ENV) STAGE_INPUT=$(SYNTH_NETLIST) STAGE_OUTPUT=$@ $(LAYOUT) flow/floorplan.tcl)
 
 # Power grid
