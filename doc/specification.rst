@@ -1018,18 +1018,27 @@ the limit over all cells is 30 um.
    * - Figure
      - Limit
      - Release 1.1
+     - Left after revision 0x02
    * - clusters
      - at least 60
      - 61
+     - 60 whole
    * - spare cells, the clusters' own tie cells included
      - 15 a cluster
      - 915
+     - 908
    * - largest distance from a standard cell to the nearest spare of each type
      - 30 um
+     - 26.1 um
      - 26.1 um
    * - the same for cells of the packer, placer and GMP engine
      - 20 um
      - 18.5 um
+     - 18.5 um
+
+The limits hold over the spares as placed. A change's record names the
+spares that it takes, and the spare check judges those against the record
+and reports the figures left beside the limits.
 
 A fix that needs a flip-flop takes a spare one and clocks it from the tree
 of its domain. The clock pin is taken off the tie net and joined to the

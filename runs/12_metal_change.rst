@@ -89,3 +89,42 @@ The trial database lost the dont_touch marks of the spares and revision ties
 on the way through the DEF, which the spare check caught through the
 revision ties (``revision tie cells held dont_touch 0 of 8``). The stage that
 reads the spliced DEF now marks them again as placement did (862 marks).
+
+Run 32: record run
+------------------
+
+``make signoff-rev02 SIGNOFF_FLAGS=--record`` on commit 8f91a3e, with the
+layout of run 31, wrote the change's 17 figures to ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS gmp_mapper_rev02: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    PASS  frozen       16 of 16 items passed, 316 s
+    PASS  mutants      2 of 2 items passed, 4293 s
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: ... synth_cells=52178 die_area_um2=21920 wire_length_um=4.6625e+05 power_mw=242.49
+      setup_slack_ns=0.058473 hold_slack_ns=0.007313 timed_endpoints=95834 ...
+
+Against release 1.1 (run 30) the change moved the wire length by 73 um, the
+timed endpoints by 7 and the synthesized count, which is now that of the
+patched RTL and serves only the equivalence proofs, from 52,269 to 52,178.
+Setup, hold, IR drop (2.48% VDD, 2.08% VSS) and power did not move. The
+mutant survivors were the five of release 1.1 (19, 91, 92, 104, 105), and no
+mutant of the change's logic survived.
+
+The project's checks after the command then started to lay the patched RTL
+out again in ``build/rev02/``: make does not hand ``-o`` down to a sub-make,
+so the parts' sub-make took the change's final database for out of date and
+began at the floorplan. The run was stopped in the clock-tree stage, before
+it reached the final views, and the placed netlist and chain file that it had
+overwritten were made again by ``make rev02``. The change's sign-off now hands
+its old-file list to each part, and a change's build refuses a new floorplan
+(``make rev02-floorplan`` stops with ``flow: build/rev02/flow takes no new
+layout because its database is a change``). The parts then ran one by one on
+the same database, each through ``make rev02-PART``, and all passed: the
+timing report (43 limits, the change's ten among them), the hold report,
+the spare check (62 limits), scan shift (16 of 16 chains, 121 spare
+flip-flops skipped), the reset check, the three-step equivalence proof, the
+hand-off views with the timing model check (0 arcs outside the tolerance),
+and the change's views (8 of 46 mask layers changed, every fixed layer
+unchanged, and the abstract equal to release 1.1's).
