@@ -128,3 +128,37 @@ flip-flops skipped), the reset check, the three-step equivalence proof, the
 hand-off views with the timing model check (0 arcs outside the tolerance),
 and the change's views (8 of 46 mask layers changed, every fixed layer
 unchanged, and the abstract equal to release 1.1's).
+
+Run 33: release run
+-------------------
+
+A fresh clone of 8ac1484, which holds the record of run 32, beside the locked
+limits, with an empty ``build/`` and an empty home folder, ran
+``make release-rev02``. It built release 1.1 from synthesis to GDS and its
+hand-off abstract, then the change's stage, then the whole sign-off of the
+change under the release bars and the project's checks on the changed
+database, in 106 minutes:
+
+::
+
+    SIGNOFF PASS gmp_mapper_rev02: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       16 of 16 items passed, 247 s
+    PASS  mutants      2 of 2 items passed, 4511 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    timing: 43 limits read, 0 missed and not listed, 0 missing, 0 unparsed
+    hold_report: 11 of 11 hold limits met
+    PASS scan shift: 16 chains judged, 121 spare flops skipped, 0 checks failed
+    equivalence: PASS
+    masks: PASS, 8 of 46 layers changed, every fixed layer unchanged
+    abstracts: PASS, build/backend/handoff/gmp_mapper.lef and build/rev02/backend/handoff/gmp_mapper.lef describe the same abstract
+    signoff: every part passed
+
+The synthesized netlist and the final DEFs of release 1.1 and of the change
+were byte-identical to those of the main build, and the timing report equal
+line for line. The sign-off figures equal the record of run 32: setup
++58.5 ps, hold +7.3 ps, 466,248 um of wire, 242.5 mW, IR drop 2.48% VDD and
+2.08% VSS. The project's timer gave setup +53.8 ps, hold +18.3, +14.0 and
++7.6 ps at SS, TT and FF, +47.8, +30.1 and +19.3 ps at the change's register
+inputs, and hold cells at 4.74%. The mutant survivors were again 19, 91, 92,
+104 and 105. The hold report of this run is ``doc/hold_report.rst``.

@@ -5,7 +5,7 @@ Each row is one run of the flow at full size. Slack is at SS with 5% OCV and
 the clock uncertainty, setup on ``clk_core`` unless a note says otherwise,
 hold on ideal clocks before the clock tree and at FF after it. From run 7 on,
 slack is the ECO stage's, on extracted wires, and DRC is the count of router
-violations; sign-off runs 9, 12, 14, 16, 18, 24, 25, 29 and 30 are in the records. Area is the placed standard
+violations; sign-off runs 9, 12, 14, 16, 18, 24, 25, 29, 30, 32 and 33 are in the records. Area is the placed standard
 cell and macro area. The commit is the one whose files made the run.
 
 .. list-table::
@@ -254,6 +254,35 @@ cell and macro area. The commit is the one whose files made the run.
      - 
      - 0
      - 14,904
+   * - 31 revision 0x02, metal-only stage and its checks
+     - 8f91a3e
+     - change routed on M2 to M5 (18 nets), final views, GDS; frozen 16 of
+       16, equiv, rtl and the project's checks
+     - +53.8 (func SS, extracted)
+     - 0
+     - +7.6 (FF); +19.3 at the change's register inputs
+     - 
+     - 0
+     - 14,904
+   * - 32 revision 0x02, record run
+     - 8f91a3e
+     - whole sign-off with ``--record``: SIGNOFF PASS; own checks one by one
+     - +53.8 (func SS, extracted); sign-off +58.5
+     - 0
+     - +7.6 (FF); sign-off +7.3
+     - 
+     - 0
+     - 14,904
+   * - 33 release 1.2, fresh clone, release bars
+     - 8ac1484
+     - GDS of 1.1 and of the change, whole sign-off with ``--release``,
+       hand-off: SIGNOFF PASS
+     - +53.8 (func SS, extracted); sign-off +58.5
+     - 0
+     - +7.6 (FF); sign-off +7.3
+     - 
+     - 0
+     - 14,904
 
 Records of the runs that decided something:
 
@@ -277,3 +306,5 @@ Records of the runs that decided something:
   25, release 1.0, and run 30, release 1.1)
 * ``runs/11_spares.rst``: the spare cluster grid, the outline frozen against
   the revision ties, the 1.1 layout and its record (runs 26 to 29)
+* ``runs/12_metal_change.rst``: revision 0x02 as a metal-only change, its
+  budget, routing, equivalence proof, record and release runs (runs 31 to 33)
