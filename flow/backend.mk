@@ -1,7 +1,7 @@
 # Layout stages after placement of gmp_mapper
 
-BACKEND_BUILD ?= build/backend
-BACKEND_STAGES := $(STAGE_SCRIPTS) flow/settings/cts.tcl flow/hooks.tcl flow/trees.tcl $(LAYOUT_HOOKS)
+BACKEND_BUILD ?= $(LEVEL_BUILD)/backend
+BACKEND_STAGES := $(STAGE_SCRIPTS) $(FLOORPLAN_SETTINGS) flow/settings/cts.tcl flow/hooks.tcl flow/trees.tcl $(LAYOUT_HOOKS)
 CTS_DB := $(BACKEND_BUILD)/6_cts.odb
 
 .PHONY: cts

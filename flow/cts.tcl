@@ -3,6 +3,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings/kit.tcl
 source $flow_dir/settings/cts.tcl
+source $flow_dir/settings/floorplan.tcl
 set platform $::env(PLATFORM_DIR)
 set reports [file join [file dirname $::env(STAGE_OUTPUT)] reports]
 file mkdir $reports
@@ -120,17 +121,26 @@ set core_uy [expr {[$core yMax] / double($dbu)}]
 set center_x [expr {($core_lx + $core_ux) / 2}]
 set center_y [expr {($core_ly + $core_uy) / 2}]
 lassign [port_location clk_core] pin_x pin_y
-set pin_x [expr {max($pin_x, $core_lx + 1.0)}]
-set pin_y [expr {max($pin_y, $core_ly + 1.0)}]
+set pin_x [expr {max($pin_x, $core_lx + $root_inset)}]
+set pin_y [expr {max($pin_y, $core_ly + $root_inset)}]
 set trunk_length [expr {abs($center_x - $pin_x) + abs($center_y - $pin_y)}]
 set segments [expr {max(1, int(ceil($trunk_length / $trunk_pitch)))}]
+set trunk_points {}
+if {[llength $core_trunk_points]} {
+    set trunk_points [concat $core_trunk_points [list [list $center_x $center_y]]]
+    set segments [llength $trunk_points]
+} else {
+    for {set i 1} {$i <= $segments} {incr i} {
+        lappend trunk_points [list [expr {$pin_x + ($center_x - $pin_x) * $i / $segments}] \
+            [expr {$pin_y + ($center_y - $pin_y) * $i / $segments}]]
+    }
+}
 set core_port_net [[$block findBTerm clk_core] getNet]
 set trunk_net [odb::dbNet_create $block clk_core_trunk_start]
 move_loads $core_port_net $trunk_net
 set net [clock_buffer clk_core_trunk_0 $pin_x $pin_y $core_port_net]
 for {set i 1} {$i <= $segments} {incr i} {
-    set x [expr {$pin_x + ($center_x - $pin_x) * $i / $segments}]
-    set y [expr {$pin_y + ($center_y - $pin_y) * $i / $segments}]
+    lassign [lindex $trunk_points $i-1] x y
     set net [clock_buffer clk_core_trunk_$i $x $y $net]
 }
 move_loads $trunk_net $net
@@ -141,12 +151,13 @@ puts "cts: clk_core trunk of [expr {$segments + 1}] buffers over [format %.1f $t
 # Split the trunk at the center: west and east halves, then the four quadrant taps
 set quarter_x [expr {($core_ux - $core_lx) / 4}]
 set quarter_y [expr {($core_uy - $core_ly) / 4}]
+set tap_x [expr {[llength $core_tap_x] ? $core_tap_x : [list [expr {$center_x - $quarter_x}] [expr {$center_x + $quarter_x}]]}]
+set tap_y [expr {[llength $core_tap_y] ? $core_tap_y : [list [expr {$center_y - $quarter_y}] [expr {$center_y + $quarter_y}]]}]
 set heads {}
-foreach side {west east} sign {-1 1} {
-    set half [clock_buffer clk_core_$side [expr {$center_x + $sign * $quarter_x}] $center_y $center_net]
-    foreach level {south north} level_sign {-1 1} {
-        set tap [clock_buffer clk_core_${level}${side} [expr {$center_x + $sign * $quarter_x}] \
-            [expr {$center_y + $level_sign * $quarter_y}] $half]
+foreach side {west east} x $tap_x {
+    set half [clock_buffer clk_core_$side $x $center_y $center_net]
+    foreach level {south north} y $tap_y {
+        set tap [clock_buffer clk_core_${level}${side} $x $y $half]
         dict set heads $side $level $tap
     }
 }
@@ -226,8 +237,8 @@ set head_nets [concat {*}[lmap side {west east} { dict values [dict get $heads $
 # Give clk_rx and clk_reg a root buffer of the trunk's type next to their pins
 foreach port {clk_rx clk_reg} {
     lassign [port_location $port] x y
-    set x [expr {min(max($x, $core_lx + 1.0), $core_ux - 1.0)}]
-    set y [expr {min(max($y, $core_ly + 1.0), $core_uy - 1.0)}]
+    set x [expr {min(max($x, $core_lx + $root_inset), $core_ux - $root_inset)}]
+    set y [expr {min(max($y, $core_ly + $root_inset), $core_uy - $root_inset)}]
     set port_net [[$block findBTerm $port] getNet]
     set root_start [odb::dbNet_create $block ${port}_root_start]
     move_loads $port_net $root_start
@@ -619,8 +630,8 @@ insertion_report "balanced"
 set zigzag {}
 proc root_step {port step {reach 0.0}} {
     lassign [port_location $port] x y
-    set x [expr {min(max($x, $::core_lx + 1.0), $::core_ux - 1.0)}]
-    set y [expr {min(max($y, $::core_ly + 1.0), $::core_uy - 1.0)}]
+    set x [expr {min(max($x, $::core_lx + $::root_inset), $::core_ux - $::root_inset)}]
+    set y [expr {min(max($y, $::core_ly + $::root_inset), $::core_uy - $::root_inset)}]
     if {$reach == 0.0} {
         set reach $::trunk_pitch
     }

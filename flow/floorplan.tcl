@@ -126,14 +126,25 @@ set deskew_width [microns [$deskew_master getWidth]]
 set channel_width [snap [expr {$largest_lane / ($block_density * $tile_height)}] [expr {4 * $site_width}]]
 set tile_width [expr {2 * $deskew_width + $channel_width}]
 set track_grid 0.048
-set tiles_per_column [expr {int(floor(($core_height - 2 * $macro_halo_y - $track_grid) / $tile_height))}]
-if {$tiles_per_column < 1} {
-    error "floorplan: the core is [format %.2f $core_height] um tall, too short for one lane tile"
+set column_room [expr {$core_height - 2 * $macro_halo_y - $track_grid - ($bank_edge eq "south" ? $input_strip_width : 0.0)}]
+set most_tiles [expr {int(floor($column_room / $tile_height))}]
+if {$tiles_per_column eq ""} {
+    set tiles_per_column $most_tiles
+}
+if {$tiles_per_column < 1 || $tiles_per_column > $most_tiles} {
+    error "floorplan: the core is [format %.2f $core_height] um tall, which takes 1 to $most_tiles lane tiles a column,\
+        not $tiles_per_column"
 }
 set columns [expr {int(ceil(double($lane_count) / $tiles_per_column))}]
 set full_columns [expr {$lane_count / $tiles_per_column}]
 set short_tiles [expr {$lane_count - $full_columns * $tiles_per_column}]
-set bank_ly [snap [expr {$core_ly + $macro_halo_y}] $track_grid]
+if {$bank_edge eq "south"} {
+    set bank_lx $core_lx
+    set bank_ly [snap [expr {$core_ly + $input_strip_width + $macro_halo_y}] $track_grid]
+} else {
+    set bank_lx [expr {$core_lx + $input_strip_width}]
+    set bank_ly [snap [expr {$core_ly + $macro_halo_y}] $track_grid]
+}
 note tiles_per_column $tiles_per_column
 note tile_channel_um [format %.3f $channel_width]
 note tile_channel_density [format %.4f [expr {$largest_lane / ($channel_width * $tile_height)}]]
@@ -179,7 +190,12 @@ proc reorder_channel {channels} {
     set width [snap [expr {2 * $::macro_halo_x + $share / ($::block_density * $::column_height)}] [expr {4 * $::site_width}]]
     list $width [expr {$share / (($width - 2 * $::macro_halo_x) * $::column_height)}]
 }
-lassign [reorder_channel $columns] reorder_channel_width reorder_density
+if {$reorder_place eq "channels"} {
+    lassign [reorder_channel $columns] reorder_channel_width reorder_density
+} else {
+    set reorder_channel_width 0.0
+    set reorder_density 0.0
+}
 set column_pitch [expr {$tile_width + $reorder_channel_width}]
 
 # Size the payload store: two columns of two memories facing a channel with both store ports
@@ -195,8 +211,13 @@ set store_master [[ord::get_db] findMaster $store_macro]
 set store_macro_width [microns [$store_master getWidth]]
 set store_macro_height [microns [$store_master getHeight]]
 set store_channel [snap [expr {max($least_store_channel, $store_area / ($block_density * 2 * $store_macro_height))}] [expr {4 * $site_width}]]
-set store_width [expr {2 * $store_macro_width + $store_channel}]
-set store_height [expr {2 * $store_macro_height}]
+if {$store_arrangement eq "pairs"} {
+    set store_width [expr {4 * $store_macro_width + 2 * $store_channel + 2 * $macro_halo_x}]
+    set store_height $store_macro_height
+} else {
+    set store_width [expr {2 * $store_macro_width + $store_channel}]
+    set store_height [expr {2 * $store_macro_height}]
+}
 note store_channel_um [format %.3f $store_channel]
 
 # Share the core between the lanes and the other units
@@ -205,6 +226,20 @@ set other_room [expr {$core_width * $core_height - $lane_count * $tile_width * $
     - [llength $store_insts] * $store_macro_width * $store_macro_height}]
 set other_density [expr {$other_cells / $other_room}]
 note other_density [format %.4f $other_density]
+
+# Cells of the scope held in the strip beside the bank, which leave the core side
+set strip_area 0.0
+if {$deskew_ctrl_scope ne ""} {
+    dict for {name area} $scan_area_of {
+        if {[string match "$deskew_ctrl_scope.*" $name]} {
+            set strip_area [expr {$strip_area + $area}]
+        }
+    }
+    if {$strip_area == 0.0} {
+        error "floorplan: no cell lies in $deskew_ctrl_scope, so the strip beside the bank can't be sized"
+    }
+    note strip_cells_um2 [format %.1f $strip_area]
+}
 
 # Stop where neither arrangement fits, and tell what one more tile a column would take
 proc stop_bank {reason} {
@@ -217,12 +252,19 @@ if {$other_density > $other_density_limit} {
     stop_bank "the lane tiles leave the other units at [format %.2f $other_density] density, above $other_density_limit"
 }
 
-# Arrange the bank: every column in the west if the payload store still fits east of it
+# Arrange the bank: every column in the west if the payload store still fits east of it, or every column in the
+# south with the store in the band north of it
 set bank_width [expr {$input_strip_width + $columns * $column_pitch}]
+if {$bank_edge eq "south"} {
+    set bank_width [expr {$columns * $column_pitch}]
+}
 set east_lx [expr {$core_lx + $bank_width}]
 set east_width [expr {$core_ux - $east_lx}]
 set store_room [expr {$store_width + 4 * $macro_halo_x + $output_strip_width}]
-if {$east_width >= $store_room} {
+if {$store_place eq "band"} {
+    set arrangement band
+    set bank_columns $columns
+} elseif {$east_width >= $store_room} {
     set arrangement columns
     set bank_columns $columns
     set short_tiles 0
@@ -257,6 +299,47 @@ if {$arrangement eq "short_column"} {
             too little for the payload store"
     }
 }
+
+# In the band arrangement, the first reorder stage, the store and the rest of the core side stand in the band
+# north of the bank and in the free slot of the short column. Stop on a band too short for the store, its
+# halos, its channel mouths and the output strip, or on a core side denser than the other units may be.
+if {$arrangement eq "band"} {
+    set bank_uy [expr {$bank_ly + $tiles_per_column * $tile_height}]
+    set band_ly [expr {$bank_uy + $macro_halo_y}]
+    set band_height [expr {$core_uy - $band_ly}]
+    set least_band [expr {$store_height + 2 * $macro_halo_y + 2 * $mouth_depth + $output_strip_width}]
+    note band_um [format %.3f $band_height]
+    note least_band_um [format %.3f $least_band]
+    if {$band_height < $least_band} {
+        error "floorplan: the band north of the bank is [format %.2f $band_height] um tall, under the\
+            [format %.2f $least_band] um that the payload store, its halos and mouths and the output strip take"
+    }
+    if {$store_width + 2 * $macro_halo_x > $core_width} {
+        error "floorplan: the payload store is [format %.2f $store_width] um wide, wider than the band"
+    }
+    set band_room [expr {$core_width * $band_height - [llength $store_insts] \
+        * ($store_macro_width + 2 * $macro_halo_x) * ($store_macro_height + 2 * $macro_halo_y)}]
+    set slot_room 0.0
+    if {$short_tiles} {
+        set slot_room [expr {($tiles_per_column - $short_tiles) * $tile_height * $tile_width}]
+    }
+    set core_side [expr {$other_cells - $strip_area}]
+    set band_density [expr {$core_side / $band_room}]
+    set core_side_density [expr {$core_side / ($band_room + $slot_room)}]
+    note core_side_um2 [format %.1f $core_side]
+    note band_room_um2 [format %.1f $band_room]
+    note slot_room_um2 [format %.1f $slot_room]
+    note band_density [format %.4f $band_density]
+    note core_side_density [format %.4f $core_side_density]
+    if {"slot" ni $core_side_regions} {
+        set core_side_density $band_density
+    }
+    if {$core_side_density > $other_density_limit} {
+        error "floorplan: the core side takes [format %.0f $core_side] um2 of cells in [join $core_side_regions { and }],\
+            a density of [format %.2f $core_side_density], above $other_density_limit"
+    }
+    set other_density $core_side_density
+}
 note arrangement $arrangement
 note reorder_channel_um [format %.3f $reorder_channel_width]
 note reorder_channel_density [format %.4f $reorder_density]
@@ -272,7 +355,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     set column [expr {$lane / $tiles_per_column}]
     set row [expr {$lane % $tiles_per_column}]
     if {$column < $bank_columns} {
-        set x [expr {$core_lx + $input_strip_width + $column * $column_pitch}]
+        set x [expr {$bank_lx + $column * $column_pitch}]
     } else {
         set x [snap $east_lx $site_width]
     }
@@ -290,17 +373,22 @@ puts "floorplan: $lane_count lane tiles placed in [dict size $column_tops] colum
 dict for {x top} $column_tops {
     set x [expr {$x + $deskew_width}]
     lappend mouths [list $x $top [expr {$x + $channel_width}] [expr {$top + $mouth_depth}]]
-    if {$x < $east_lx} {
+    if {$reorder_place eq "channels" && $x < $east_lx} {
         set x [expr {$x + $channel_width + $deskew_width}]
         lappend mouths [list $x $top [expr {$x + $reorder_channel_width}] [expr {$top + $mouth_depth}]]
     }
 }
 
-# Place the payload store in the middle of the east part, each bank in one column, above any short column
-set store_lx [snap [expr {$east_lx + ($east_width - $output_strip_width - $store_width) / 2}] $site_width]
-if {$arrangement eq "short_column"} {
+# Place the payload store in the middle of the east part, each bank in one column, above any short column, or in
+# the middle of the band between the bank and the output strip
+if {$arrangement eq "band"} {
+    set store_lx [snap [expr {$core_lx + ($core_width - $store_width) / 2}] $site_width]
+    set store_ly [snap [expr {$band_ly + ($band_height - $output_strip_width - $store_height) / 2}] $track_grid]
+} elseif {$arrangement eq "short_column"} {
+    set store_lx [snap [expr {$east_lx + ($east_width - $output_strip_width - $store_width) / 2}] $site_width]
     set store_ly [snap [expr {$short_top + $macro_halo_y + ($core_uy - $short_top - $store_height) / 2}] $track_grid]
 } else {
+    set store_lx [snap [expr {$east_lx + ($east_width - $output_strip_width - $store_width) / 2}] $site_width]
     set store_ly [snap [expr {$core_ly + ($core_height - $store_height) / 2}] $track_grid]
 }
 set banks {}
@@ -326,6 +414,9 @@ proc between_m5_tracks {x pin_offset} {
 }
 set column 0
 foreach bank [lsort [dict keys $banks]] {
+    if {$store_arrangement eq "pairs"} {
+        break
+    }
     set x [expr {$store_lx + $column * ($store_macro_width + $store_channel)}]
     set orientation R0
     set x [between_m5_tracks $x 0.012]
@@ -338,9 +429,31 @@ foreach bank [lsort [dict keys $banks]] {
     }
     incr column
 }
-set x [expr {$store_lx + $store_macro_width}]
-lappend mouths [list $x [expr {$store_ly - $mouth_depth}] [expr {$x + $store_channel}] $store_ly]
-lappend mouths [list $x [expr {$store_ly + $store_height}] [expr {$x + $store_channel}] [expr {$store_ly + $store_height + $mouth_depth}]]
+set store_channels [list [list [expr {$store_lx + $store_macro_width}] [expr {$store_lx + $store_macro_width + $store_channel}]]]
+
+# In pairs, each bank's two memories face across its own channel, the west one mirrored with its pins on the
+# east edge, and the pin columns halfway between M5 tracks as above
+if {$store_arrangement eq "pairs"} {
+    set store_channels {}
+    set pair_pitch [expr {2 * $store_macro_width + $store_channel + 2 * $macro_halo_x}]
+    foreach bank [lsort [dict keys $banks]] {
+        set x [expr {$store_lx + $column * $pair_pitch}]
+        lassign [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $banks $bank]] west east
+        set west_x [between_m5_tracks $x [expr {$store_macro_width - 0.012}]]
+        set east_x [between_m5_tracks [expr {$x + $store_macro_width + $store_channel}] 0.012]
+        place_macro -macro_name [$west getName] -location [list $west_x $store_ly] -orientation MY -exact
+        place_macro -macro_name [$east getName] -location [list $east_x $store_ly] -orientation R0 -exact
+        $west setPlacementStatus FIRM
+        $east setPlacementStatus FIRM
+        lappend store_channels [list [expr {$west_x + $store_macro_width}] $east_x]
+        incr column
+    }
+}
+foreach channel $store_channels {
+    lassign $channel x1 x2
+    lappend mouths [list $x1 [expr {$store_ly - $mouth_depth}] $x2 $store_ly]
+    lappend mouths [list $x1 [expr {$store_ly + $store_height}] $x2 [expr {$store_ly + $store_height + $mouth_depth}]]
+}
 note store_origin_um "[format %.3f $store_lx] [format %.3f $store_ly]"
 puts "floorplan: payload store placed"
 
@@ -354,10 +467,15 @@ foreach box $mouths {
 }
 note mouth_blockages [llength [$block getBlockages]]
 
-# Hold the east output registers in a strip along the east edge, within reach of their pins
-set outputs [odb::dbRegion_create $block east_outputs]
-odb::dbBox_create $outputs [expr {round(($core_ux - $output_strip_width) * $dbu)}] [expr {round($core_ly * $dbu)}] \
-    [expr {round($core_ux * $dbu)}] [expr {round($core_uy * $dbu)}]
+# Hold the output registers in a strip along their pins' edge, within reach of their pins
+set outputs [odb::dbRegion_create $block ${output_edge}_outputs]
+if {$output_edge eq "north"} {
+    odb::dbBox_create $outputs [expr {round($core_lx * $dbu)}] [expr {round(($core_uy - $output_strip_width) * $dbu)}] \
+        [expr {round($core_ux * $dbu)}] [expr {round($core_uy * $dbu)}]
+} else {
+    odb::dbBox_create $outputs [expr {round(($core_ux - $output_strip_width) * $dbu)}] [expr {round($core_ly * $dbu)}] \
+        [expr {round($core_ux * $dbu)}] [expr {round($core_uy * $dbu)}]
+}
 set held 0
 foreach bterm [$block getBTerms] {
     if {[string match pay_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
@@ -365,10 +483,10 @@ foreach bterm [$block getBTerms] {
         incr held
     }
 }
-note east_output_registers $held
+note ${output_edge}_output_registers $held
 
-# Hold the register file in the north-east under the register port, in rows from the top until the room left
-# beside the memories takes its cells at the other units' density
+# Hold the register file under the register port, in rows from the top or sites from the west edge until the
+# room left beside the memories takes its cells at the other units' density
 set register_area 0.0
 dict for {name area} $scan_area_of {
     if {[string match "$register_file_scope.*" $name]} {
@@ -376,7 +494,7 @@ dict for {name area} $scan_area_of {
     }
 }
 if {$register_area == 0.0} {
-    error "floorplan: no cell lies in $register_file_scope, so the register file can't be held in the north-east"
+    error "floorplan: no cell lies in $register_file_scope, so the register file can't be held under its port"
 }
 proc overlap {a1 a2 b1 b2} {
     expr {max(0.0, min($a2, $b2) - max($a1, $b1))}
@@ -388,25 +506,42 @@ foreach inst [$block getInsts] {
     lappend keepouts [list [expr {[microns [$box xMin]] - $macro_halo_x}] [expr {[microns [$box yMin]] - $macro_halo_y}] \
         [expr {[microns [$box xMax]] + $macro_halo_x}] [expr {[microns [$box yMax]] + $macro_halo_y}]]
 }
-set register_lx [snap [expr {$core_lx + $core_width / 2}] $site_width]
-set register_ux [expr {$core_ux - $output_strip_width}]
-set register_ly $core_uy
-set register_room 0.0
-while {$register_room * $other_density < $register_area && $register_ly - $row_height > $core_ly + $core_height / 2} {
-    set register_ly [expr {$register_ly - $row_height}]
-    set register_room [expr {($register_ux - $register_lx) * ($core_uy - $register_ly)}]
-    foreach box $keepouts {
+proc room_beside_memories {lx ly ux uy} {
+    set room [expr {($ux - $lx) * ($uy - $ly)}]
+    foreach box $::keepouts {
         lassign $box x1 y1 x2 y2
-        set register_room [expr {$register_room - [overlap $register_lx $register_ux $x1 $x2] * [overlap $register_ly $core_uy $y1 $y2]}]
+        set room [expr {$room - [overlap $lx $ux $x1 $x2] * [overlap $ly $uy $y1 $y2]}]
+    }
+    return $room
+}
+if {$register_file_place eq "north_west"} {
+    set register_lx $core_lx
+    set register_ux $core_lx
+    set register_ly $band_ly
+    set register_uy [expr {$core_uy - $output_strip_width}]
+    set register_room 0.0
+    while {$register_room * $other_density < $register_area && $register_ux + 4 * $site_width < $store_lx} {
+        set register_ux [expr {$register_ux + 4 * $site_width}]
+        set register_room [room_beside_memories $register_lx $register_ly $register_ux $register_uy]
+    }
+} else {
+    set register_lx [snap [expr {$core_lx + $core_width / 2}] $site_width]
+    set register_ux [expr {$core_ux - $output_strip_width}]
+    set register_ly $core_uy
+    set register_uy $core_uy
+    set register_room 0.0
+    while {$register_room * $other_density < $register_area && $register_ly - $row_height > $core_ly + $core_height / 2} {
+        set register_ly [expr {$register_ly - $row_height}]
+        set register_room [room_beside_memories $register_lx $register_ly $register_ux $core_uy]
     }
 }
 if {$register_room * $other_density < $register_area} {
-    error "floorplan: the north-east quarter leaves [format %.0f $register_room] um2 beside the memories,\
-        too little for the register file's [format %.0f $register_area] um2"
+    error "floorplan: the [string map {_ -} $register_file_place] corner leaves [format %.0f $register_room] um2 beside the\
+        memories, too little for the register file's [format %.0f $register_area] um2"
 }
 set registers [odb::dbRegion_create $block register_file]
 odb::dbBox_create $registers [expr {round($register_lx * $dbu)}] [expr {round($register_ly * $dbu)}] \
-    [expr {round($register_ux * $dbu)}] [expr {round($core_uy * $dbu)}]
+    [expr {round($register_ux * $dbu)}] [expr {round($register_uy * $dbu)}]
 set held 0
 foreach inst [$block getInsts] {
     if {[string match "$register_file_scope.*" [$inst getName]]} {
@@ -414,35 +549,93 @@ foreach inst [$block getInsts] {
         incr held
     }
 }
-note register_file_um "[format %.3f $register_lx] [format %.3f $register_ly] [format %.3f $register_ux] [format %.3f $core_uy]"
+note register_file_um "[format %.3f $register_lx] [format %.3f $register_ly] [format %.3f $register_ux] [format %.3f $register_uy]"
 note register_file_density [format %.4f [expr {$register_area / $register_room}]]
 note register_file_cells $held
+
+# Hold the deskew control in the strip east of the bank, centred on the bank's mid-height, as tall as its cells
+# need at the channels' density
+if {$deskew_ctrl_scope ne ""} {
+    set strip_lx [expr {$bank_lx + $bank_columns * $column_pitch + $macro_halo_x}]
+    set strip_width [expr {$core_ux - $strip_lx}]
+    set bank_middle [expr {($bank_ly + $bank_uy) / 2}]
+    set strip_height [expr {min($bank_uy - $bank_ly, $strip_area / ($block_density * $strip_width))}]
+    set strip_ly [snap [expr {$bank_middle - $strip_height / 2}] $row_height]
+    set strip_uy [snap [expr {$bank_middle + $strip_height / 2}] $row_height]
+    set strip [odb::dbRegion_create $block deskew_ctrl]
+    odb::dbBox_create $strip [expr {round($strip_lx * $dbu)}] [expr {round($strip_ly * $dbu)}] \
+        [expr {round($core_ux * $dbu)}] [expr {round($strip_uy * $dbu)}]
+    set held 0
+    foreach inst [$block getInsts] {
+        if {[string match "$deskew_ctrl_scope.*" [$inst getName]]} {
+            $strip addInst $inst
+            incr held
+        }
+    }
+    note strip_um "[format %.3f $strip_lx] [format %.3f $strip_ly] [format %.3f $core_ux] [format %.3f $strip_uy]"
+    note strip_density [format %.4f [expr {$strip_area / ($strip_width * ($strip_uy - $strip_ly))}]]
+    note strip_cells $held
+}
 
 # Cut the rows around the memories and place the taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
-# Pins by edge: client on the west, framer on the east, management on the north, core clock and test on the south
-place_pin -pin_name clk_rx -layer $pin_layer_horizontal -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list [expr {$core_lx + 1.0}] 0] -force_to_die_boundary
-place_pin -pin_name clk_reg -layer $pin_layer_vertical -location [list [expr {$die_width * 0.75}] $die_height] -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports {rx_data* rst_rx_n}] -region left:*
-set_io_pin_constraint -pin_names [get_ports {pay_*}] -region right:*
-set_io_pin_constraint -pin_names [get_ports {reg_* rst_reg_n}] -region top:[expr {$die_width / 2}]-$die_width
-set_io_pin_constraint -pin_names [get_ports rst_core_n] -region bottom:0-[expr {$die_width / 10}]
-set_io_pin_constraint -pin_names [get_ports {scan_in* scan_en test_mode}] -region bottom:*
-
-# Keep the scan outputs under the tile channel nearest the die's middle. Placed freely, they gathered under a
-# memory column, and their wires turned along the memories' lower edge, where global routing overflowed.
-set scan_channel {}
-dict for {x top} $column_tops {
-    set lx [expr {$x + $deskew_width + $macro_halo_x}]
-    set ux [expr {$x + $deskew_width + $channel_width - $macro_halo_x}]
-    if {![llength $scan_channel] || abs(($lx + $ux) / 2 - $die_width / 2) < abs([tcl::mathop::+ {*}$scan_channel] / 2 - $die_width / 2)} {
-        set scan_channel [list $lx $ux]
-    }
+# Pins by edge, as the level places them: clock pins first, then each range in its order
+proc edge_length {edge} {
+    expr {$edge in {left right} ? $::die_height : $::die_width}
 }
-set_io_pin_constraint -pin_names [get_ports scan_out*] -region bottom:[join [lmap x $scan_channel { format %.3f $x }] -]
+dict for {port place} $clock_pins {
+    lassign $place edge at
+    if {[regexp {^core\+(.+)$} $at -> offset]} {
+        set along [expr {($edge in {left right} ? $core_ly : $core_lx) + $offset}]
+    } else {
+        set along [expr {[edge_length $edge] * $at}]
+    }
+    switch $edge {
+        left { set location [list 0 $along] }
+        right { set location [list $die_width $along] }
+        bottom { set location [list $along 0] }
+        top { set location [list $along $die_height] }
+    }
+    set layer [expr {$edge in {left right} ? $pin_layer_horizontal : $pin_layer_vertical}]
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+}
+
+# Keep the scan outputs under the tile channel nearest the die's middle where the level asks for it. Placed
+# freely along the block's south edge, they gathered under a memory column, and their wires turned along the
+# memories' lower edge, where global routing overflowed.
+proc nearest_channel {} {
+    set scan_channel {}
+    dict for {x top} $::column_tops {
+        set lx [expr {$x + $::deskew_width + $::macro_halo_x}]
+        set ux [expr {$x + $::deskew_width + $::channel_width - $::macro_halo_x}]
+        if {![llength $scan_channel] || abs(($lx + $ux) / 2 - $::die_width / 2) < abs([tcl::mathop::+ {*}$scan_channel] / 2 - $::die_width / 2)} {
+            set scan_channel [list $lx $ux]
+        }
+    }
+    join [lmap x $scan_channel { format %.3f $x }] -
+}
+foreach range $pin_ranges {
+    lassign $range ports edge span
+    if {$span eq "*"} {
+        set region $edge:*
+    } elseif {$span eq "channel"} {
+        set region $edge:[nearest_channel]
+    } elseif {$span eq "bank"} {
+        set region $edge:[format %.3f $bank_ly]-[format %.3f $bank_uy]
+    } elseif {[lindex $span 0] eq "um"} {
+        lassign $span - low high
+        if {$high eq "end"} {
+            set high [edge_length $edge]
+        }
+        set region $edge:$low-$high
+    } else {
+        lassign $span low high
+        set region $edge:[expr {[edge_length $edge] * $low}]-[expr {[edge_length $edge] * $high}]
+    }
+    set_io_pin_constraint -pin_names [get_ports $ports] -region $region
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
 puts "floorplan: pins placed"
 

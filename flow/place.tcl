@@ -3,6 +3,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/settings/scan.tcl
 source [file dirname [info script]]/settings/place.tcl
+source [file dirname [info script]]/settings/floorplan.tcl
 source [file dirname [info script]]/trees.tcl
 set reports [file join [file dirname $::env(STAGE_OUTPUT)] reports]
 file mkdir $reports
@@ -13,14 +14,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -routability_driven -density $place_density
 puts "place: global placement done"
 
-# Pull each east output register level with its pin, inside the output strip
+# Pull each output register level with its pin, inside the output strip
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     if {![string match pay_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
     set register [output_register $bterm]
     set pin [$bterm getBBox]
-    set y [expr {([$pin yMin] + [$pin yMax] - [[$register getMaster] getHeight]) / 2}]
-    $register setLocation [lindex [$register getLocation] 0] $y
+    if {$output_edge eq "north"} {
+        set x [expr {([$pin xMin] + [$pin xMax] - [[$register getMaster] getWidth]) / 2}]
+        $register setLocation $x [lindex [$register getLocation] 1]
+    } else {
+        set y [expr {([$pin yMin] + [$pin yMax] - [[$register getMaster] getHeight]) / 2}]
+        $register setLocation [lindex [$register getLocation] 0] $y
+    }
 }
 
 # Put in the spare cells, which the stitch passes over

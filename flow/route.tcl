@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/settings/route.tcl
+source [file dirname [info script]]/settings/floorplan.tcl
 define_mode_scenes {func shift capture}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $route_adjustments {
@@ -22,7 +23,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 foreach mode {shift capture func} {
     set_mode $mode
-    repair_timing -hold -hold_margin $hold_margin
+    set margin [expr {[dict exists $route_hold_margin $mode] ? [dict get $route_hold_margin $mode] : $hold_margin}]
+    repair_timing -hold -hold_margin $margin
 }
 set_mode func
 detailed_placement

@@ -106,17 +106,29 @@ if {[tcl::mathop::+ {*}[dict values $shares]] != $scan_chain_count} {
     error "scan_stitch: the domains' scan ports are not the $scan_chain_count chains"
 }
 
-# Cut each domain into vertical strips of equal count, and run each chain in a serpentine up its strip
+# Cut each domain into strips of equal count along the scan ports' axis, and run each chain in a serpentine
+# along the rows of its strip, in bands of rows
+switch -- $scan_port_axis {
+    x {
+        set strip_coordinate 0
+    }
+    y {
+        set strip_coordinate 1
+    }
+    default {
+        error "scan_stitch: unknown scan port axis $scan_port_axis"
+    }
+}
 set chains {}
 dict for {domain flops} $domains {
     set count [dict get $shares $domain]
-    set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [$inst getLocation] 0] }]]
-    set size [llength $by_x]
+    set by_position [lsort -integer -index 1 [lmap inst $flops { list $inst [lindex [$inst getLocation] $strip_coordinate] }]]
+    set size [llength $by_position]
     for {set strip 0} {$strip < $count} {incr strip} {
         set first [expr {$strip * $size / $count}]
         set last [expr {($strip + 1) * $size / $count - 1}]
         set keyed {}
-        foreach entry [lrange $by_x $first $last] {
+        foreach entry [lrange $by_position $first $last] {
             lassign [[lindex $entry 0] getLocation] x y
             set band [expr {$y / $band_height}]
             lappend keyed [list [lindex $entry 0] $band [expr {$band % 2 ? -$x : $x}]]
@@ -136,7 +148,7 @@ foreach index [lsearch -all $chains *] {
     lset chains $index [list $domain [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]]
 }
 
-# Give each domain's chains its scan ports, from west to east in the order of their strips
+# Give each domain's chains its scan ports, along the axis in the order of their strips
 set paired {}
 dict for {domain ports} $scan_chain_ports {
     set pins [lsort -integer -index 1 [lmap index $ports {
@@ -144,11 +156,12 @@ dict for {domain ports} $scan_chain_ports {
         if {$bterm eq "NULL"} {
             error "scan_stitch: no port scan_in\[$index\]"
         }
-        list $bterm [[$bterm getBBox] xMin]
+        set box [$bterm getBBox]
+        list $bterm [expr {$strip_coordinate ? [$box yMin] : [$box xMin]}]
     }]]
     set own [lsort -integer -index 2 [lmap chain $chains {
         if {[lindex $chain 0] ne $domain} continue
-        list {*}$chain [lindex [[lindex $chain 1 0] getLocation] 0]
+        list {*}$chain [lindex [[lindex $chain 1 0] getLocation] $strip_coordinate]
     }]]
     foreach chain $own pin $pins {
         lappend paired $chain $pin

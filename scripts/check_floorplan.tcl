@@ -1,4 +1,4 @@
-# Floorplan and scan check of the placed gmp_mapper
+# Floorplan and scan check of a placed level
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 foreach stage {kit floorplan pdn scan place spares} {
@@ -38,7 +38,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-puts "check_floorplan: read $::env(PLACED_DEF)"
+puts "check_floorplan: read $::env(PLACED_DEF) as $flow_level"
 
 proc um {value} {
     expr {$value / double($::dbu)}
@@ -163,26 +163,32 @@ check channel_mouths {
 }
 
 # Macro orientation: deskew memories in facing pairs, the west one mirrored, so that both pin edges face the
-# channel; store memories unmirrored, their pins halfway between two M5 tracks
+# channel. Store memories stand unmirrored in columns or as facing pairs, as the level arranges them, with
+# their pins halfway between two M5 tracks.
 check macro_orientation {
     set bad {}
     set least_gap [expr {round(2 * $macro_halo_x * $dbu)}]
     set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
     set m5_origin [lindex $m5_tracks 0]
     set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
+    if {$store_arrangement ni {columns pairs}} {
+        error "unknown store arrangement $store_arrangement"
+    }
     foreach inst $macros {
         set box [$inst getBBox]
-        if {[[$inst getMaster] getName] eq $store_macro} {
-            set pin_middle [expr {[$box xMin] + round(0.012 * $dbu)}]
+        set orient [$inst getOrient]
+        set master [[$inst getMaster] getName]
+        if {$master eq $store_macro} {
+            set pin_middle [expr {$orient eq "MY" ? [$box xMax] - round(0.012 * $dbu) : [$box xMin] + round(0.012 * $dbu)}]
             set offset [expr {($pin_middle - $m5_origin) % $m5_pitch}]
-            if {[$inst getOrient] ne "R0"} {
-                lappend bad "[$inst getName] [$inst getOrient]"
+            if {$orient ni [expr {$store_arrangement eq "pairs" ? {R0 MY} : {R0}}]} {
+                lappend bad "[$inst getName] $orient"
+                continue
             } elseif {abs($offset - $m5_pitch / 2.0) > 0.003 * $dbu} {
                 lappend bad "[$inst getName] pins [format %.3f [um $offset]] um past an M5 track"
             }
-            continue
+            if {$store_arrangement eq "columns"} continue
         }
-        set orient [$inst getOrient]
         if {$orient ni {R0 MY}} {
             lappend bad "[$inst getName] $orient"
             continue
@@ -190,7 +196,7 @@ check macro_orientation {
         set partner ""
         foreach other $macros {
             set other_box [$other getBBox]
-            if {[$other_box yMin] != [$box yMin] || $other eq $inst} continue
+            if {[$other_box yMin] != [$box yMin] || $other eq $inst || [[$other getMaster] getName] ne $master} continue
             set gap [expr {$orient eq "R0" ? [$box xMin] - [$other_box xMax] : [$other_box xMin] - [$box xMax]}]
             if {$gap >= 0 && ($partner eq "" || $gap < $partner_gap)} {
                 set partner $other
@@ -208,7 +214,9 @@ check macro_orientation {
     verdict macro_orientation [expr {![llength $bad]}] "[llength $macros] macros [join [lrange $bad 0 3] {, }]"
 }
 
-# Lane tiles: facing deskew pairs with one channel width, abutting in columns of one height but for one short column
+# Lane tiles: facing deskew pairs with one channel width, abutting in columns of the level's height but for one
+# short column in the east. The columns start level on the bank's edge, clear of the input strip, and leave a
+# reorder channel between them or abut, as the level places the first reorder stage.
 set deskew_pairs {}
 foreach inst $macros {
     if {[[$inst getMaster] getName] ne $deskew_macro || [$inst getOrient] ne "MY"} continue
@@ -241,25 +249,91 @@ check tile_columns {
         lappend bad "channels of [join [lmap width [dict keys $widths] { format %.3f [um $width] }] {, }] um"
     }
     set heights {}
-    dict for {x rows} $stacks {
-        set rows [lsort -integer -index 0 $rows]
+    set bottoms {}
+    set column_xs [lsort -integer [dict keys $stacks]]
+    foreach x $column_xs {
+        set rows [lsort -integer -index 0 [dict get $stacks $x]]
         for {set i 1} {$i < [llength $rows]} {incr i} {
             if {[lindex $rows $i 0] != [lindex $rows $i-1 1]} {
                 lappend bad "column at [format %.2f [um $x]] um has a gap at [format %.2f [um [lindex $rows $i-1 1]]] um"
             }
         }
         lappend heights [llength $rows]
+        dict set bottoms [lindex $rows 0 0] 1
     }
     set tallest [tcl::mathfunc::max {*}$heights]
     set short [lmap height $heights { expr {$height < $tallest ? $height : [continue]} }]
     if {[llength $short] > 1} {
         lappend bad "[llength $short] short columns"
+    } elseif {[llength $short] && [lindex $heights end] == $tallest} {
+        lappend bad "the short column is not the east one"
+    }
+
+    # Height from the settings, or as many tiles as the core takes
+    lassign [lindex $deskew_pairs 0] x y channel_left channel_right top
+    set tile_width [expr {$channel_right + $channel_left - 2 * $x}]
+    set expected $tiles_per_column
+    if {$expected eq ""} {
+        set room [expr {[um [$core dy]] - 2 * $macro_halo_y - 0.048 - ($bank_edge eq "south" ? $input_strip_width : 0.0)}]
+        set expected [expr {int(floor($room / [um [expr {$top - $y}]]))}]
+    }
+    if {$tallest != $expected} {
+        lappend bad "columns of $tallest tiles against $expected"
+    }
+
+    # Reorder channels between the columns, or none
+    for {set i 1} {$i < [llength $column_xs]} {incr i} {
+        set west_x [lindex $column_xs $i-1]
+        set gap [expr {[lindex $column_xs $i] - $west_x - $tile_width}]
+        switch -- $reorder_place {
+            channels {
+                if {$gap < 2 * $macro_halo_x * $dbu} {
+                    lappend bad "no reorder channel east of the column at [format %.2f [um $west_x]] um"
+                }
+            }
+            band {
+                if {abs($gap) > $grid} {
+                    lappend bad "columns at [format %.2f [um $west_x]] um and [format %.2f [um [lindex $column_xs $i]]] um\
+                        [format %.2f [um $gap]] um apart"
+                }
+            }
+            default {
+                error "unknown reorder place $reorder_place"
+            }
+        }
+    }
+
+    # Bank on its edge, clear of the input strip
+    set strip [expr {round($input_strip_width * $dbu)}]
+    set west_gap [expr {[lindex $column_xs 0] - [$core xMin]}]
+    set south_gap [expr {[tcl::mathfunc::min {*}[dict keys $bottoms]] - [$core yMin]}]
+    if {[dict size $bottoms] != 1} {
+        lappend bad "columns start at [join [lmap bottom [dict keys $bottoms] { format %.2f [um $bottom] }] {, }] um"
+    }
+    switch -- $bank_edge {
+        west {
+            if {$west_gap < $strip} {
+                lappend bad "bank [format %.2f [um $west_gap]] um from the west core edge, in the input strip"
+            }
+        }
+        south {
+            if {abs($west_gap) > $grid} {
+                lappend bad "bank [format %.2f [um $west_gap]] um from the west core edge"
+            }
+            if {$south_gap < $strip + round($macro_halo_y * $dbu)} {
+                lappend bad "bank [format %.2f [um $south_gap]] um from the south core edge, in the input strip"
+            }
+        }
+        default {
+            error "unknown bank edge $bank_edge"
+        }
     }
     verdict tile_columns [expr {![llength $bad]}] \
         "[llength $deskew_pairs] tiles in columns of [join $heights {, }] [join [lrange $bad 0 3] {, }]"
 }
 
-# Channel density: no channel between memories above the placement's target density
+# Channel density: no channel between memories above the placement's target density. Memories that abut back to
+# back leave no channel.
 check channel_density {
     set boxes {}
     foreach inst $macros {
@@ -269,13 +343,14 @@ check channel_density {
         set right ""
         foreach other $macros {
             set other_box [$other getBBox]
-            if {[$other_box yMin] != [$box yMin] || [$other_box xMin] <= [$box xMax]} continue
+            if {[$other_box yMin] != [$box yMin] || [$other_box xMin] < [$box xMax]} continue
             if {$right eq "" || [$other_box xMin] < [lindex $right 0]} {
                 set right [list [$other_box xMin] [$other getOrient]]
             }
         }
         if {$right eq ""} continue
         lassign $right right_x right_orient
+        if {$right_x == [$box xMax]} continue
         if {$kind ne "reorder" && $right_orient ne "R0" || $kind eq "reorder" && $right_orient ne "MY"} continue
         set key [expr {$kind eq "tile" ? [$inst getName] : "$kind [format %.2f [um [$box xMax]]]"}]
         dict lappend boxes $key [list [$box xMax] [$box yMin] $right_x [$box yMax]]
@@ -313,18 +388,106 @@ check channel_density {
         "[dict size $boxes] channels, [llength $over] above $place_density [join [lrange $over 0 3] {, }]"
 }
 
-# Pin sides: client west, framer east, management north-east, core clock south-west, test south
-set sides {
-    {clk_rx left} {rst_rx_n left} {rx_data* left}
-    {pay_* right}
-    {clk_reg top_east} {rst_reg_n top_east} {reg_* top_east}
-    {clk_core southwest} {rst_core_n bottom}
-    {scan_* bottom} {test_mode bottom}
+# Extent of the deskew memories with their halos
+proc bank_box {} {
+    set boxes [lmap inst $::macros { expr {[[$inst getMaster] getName] eq $::deskew_macro ? [$inst getBBox] : [continue]} }]
+    if {![llength $boxes]} {
+        error "no deskew memory in the layout"
+    }
+    set halo_x [expr {round($::macro_halo_x * $::dbu)}]
+    set halo_y [expr {round($::macro_halo_y * $::dbu)}]
+    list [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] - $halo_x}] \
+        [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] - $halo_y}] \
+        [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $halo_x}] \
+        [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $halo_y}]
 }
+
+# Length of a die edge, and its start and the core's along it
+proc edge_extent {edge} {
+    switch -- $edge {
+        left - right {
+            list [$::die dy] [$::die yMin] [$::core yMin]
+        }
+        top - bottom {
+            list [$::die dx] [$::die xMin] [$::core xMin]
+        }
+        default {
+            error "unknown edge $edge"
+        }
+    }
+}
+
+# Span of a pin range along its edge, from the edge's start
+proc pin_span {edge span} {
+    lassign [edge_extent $edge] length start
+    set vertical [expr {$edge in {left right}}]
+    if {$span eq "*"} {
+        return [list 0 $length]
+    }
+    switch -- [lindex $span 0] {
+        um {
+            lassign $span - lo hi
+            set lo [expr {round($lo * $::dbu)}]
+            set hi [expr {$hi eq "end" ? $length : round($hi * $::dbu)}]
+            return [list $lo $hi]
+        }
+        bank {
+            lassign [bank_box] x1 y1 x2 y2
+            if {$vertical} {
+                return [list [expr {$y1 - $start}] [expr {$y2 - $start}]]
+            }
+            return [list [expr {$x1 - $start}] [expr {$x2 - $start}]]
+        }
+        channel {
+            if {$vertical} {
+                error "no tile channel meets the $edge edge"
+            }
+            set halo_x [expr {round($::macro_halo_x * $::dbu)}]
+            set middle [expr {$length / 2.0}]
+            set nearest {}
+            foreach pair $::deskew_pairs {
+                set lo [expr {[lindex $pair 2] + $halo_x - $start}]
+                set hi [expr {[lindex $pair 3] - $halo_x - $start}]
+                if {![llength $nearest] || abs(($lo + $hi) / 2.0 - $middle) < abs([tcl::mathop::+ {*}$nearest] / 2.0 - $middle)} {
+                    set nearest [list $lo $hi]
+                }
+            }
+            if {![llength $nearest]} {
+                error "no tile channel in the layout"
+            }
+            return $nearest
+        }
+    }
+    if {[llength $span] == 2 && [string is double -strict [lindex $span 0]] && [string is double -strict [lindex $span 1]]} {
+        return [list [expr {[lindex $span 0] * $length}] [expr {[lindex $span 1] * $length}]]
+    }
+    error "unknown pin span {$span}"
+}
+
+# Place of a clock pin along its edge: a share of the edge, or core+D for D um past the core's start
+proc clock_place {edge place} {
+    lassign [edge_extent $edge] length start core_start
+    if {[regexp {^core\+([0-9.]+)$} $place -> distance]} {
+        return [expr {$core_start - $start + $distance * $::dbu}]
+    }
+    if {![string is double -strict $place]} {
+        error "unknown clock pin place $place"
+    }
+    expr {$place * $length}
+}
+
+# Pin sides: each port on its edge within its range, and each clock pin within a tenth of the edge of its place
 check pin_sides {
+    set clocks {}
+    foreach {name entry} $clock_pins {
+        lassign $entry edge place
+        dict set clocks $name [list $edge [clock_place $edge $place] [lindex [edge_extent $edge] 0]]
+    }
+    set ranges [lmap entry $pin_ranges {
+        lassign $entry ports edge span
+        list $ports $edge {*}[pin_span $edge $span]
+    }]
     set bad {}
-    set width [$die dx]
-    set height [$die dy]
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         set name [$bterm getName]
@@ -333,26 +496,35 @@ check pin_sides {
         set y [expr {([$box yMin] + [$box yMax]) / 2 - [$die yMin]}]
         set edge [expr {[$box yMin] == [$die yMin] ? "bottom" : [$box yMax] == [$die yMax] ? "top" :
                         [$box xMin] == [$die xMin] ? "left" : [$box xMax] == [$die xMax] ? "right" : "inside"}]
-        set rule ""
-        foreach entry $sides {
-            if {[string match [lindex $entry 0] $name]} {
-                set rule [lindex $entry 1]
-                break
+        set position [expr {$edge in {left right} ? $y : $x}]
+        if {[dict exists $clocks $name]} {
+            lassign [dict get $clocks $name] side place length
+            if {$edge ne $side} {
+                lappend bad "$name on $edge"
+            } elseif {abs($position - $place) > $length / 10.0} {
+                lappend bad "$name at [format %.2f [um $position]] um on $edge, [format %.2f [um [expr {abs($position - $place)}]]] um from its place"
             }
+            continue
         }
-        set ok [switch -- $rule {
-            left { expr {$edge eq "left"} }
-            right { expr {$edge eq "right"} }
-            bottom { expr {$edge eq "bottom"} }
-            top_east { expr {$edge eq "top" && $x >= $width / 2} }
-            southwest { expr {($edge eq "bottom" && $x <= $width / 10) || ($edge eq "left" && $y <= $height / 10)} }
-            default { expr {0} }
-        }]
-        if {$name eq "clk_rx" && abs($y - $height / 2) > $height / 10} {
-            set ok 0
+        set rule ""
+        foreach range $ranges {
+            foreach pattern [lindex $range 0] {
+                if {[string match $pattern $name]} {
+                    set rule $range
+                    break
+                }
+            }
+            if {$rule ne ""} break
         }
-        if {!$ok} {
+        if {$rule eq ""} {
+            lappend bad "$name in no pin range"
+            continue
+        }
+        lassign $rule ports side lo hi
+        if {$edge ne $side} {
             lappend bad "$name on $edge"
+        } elseif {$position < $lo || $position > $hi} {
+            lappend bad "$name at [format %.2f [um $position]] um on $edge, outside [format %.2f [um $lo]] to [format %.2f [um $hi]] um"
         }
     }
     verdict pin_sides [expr {![llength $bad]}] "[llength [$block getBTerms]] ports [join [lrange $bad 0 3] {, }]"
@@ -360,7 +532,7 @@ check pin_sides {
 
 # Routing layers: the flow's top layer is the limit's, and no pin or signal wire lies above it
 check routing_layers {
-    set limits [open $root/signoff/gmp_mapper.limits.toml]
+    set limits [open $root/signoff/$flow_level.limits.toml]
     set limit ""
     while {[gets $limits line] >= 0} {
         regexp {^top_layer\s*=\s*"([^"]+)"} $line -> limit
@@ -498,10 +670,22 @@ proc output_register {bterm} {
     return ""
 }
 
-# East output registers within 10 um of their pins
+# Output registers in the strip along the output edge, within 10 um of their pins
 check output_registers {
     set far {}
     set count 0
+    set strip [expr {round($output_strip_width * $dbu)}]
+    switch -- $output_edge {
+        east {
+            set strip_box [list [expr {[$core xMax] - $strip}] [$core yMin] [$core xMax] [$core yMax]]
+        }
+        north {
+            set strip_box [list [$core xMin] [expr {[$core yMax] - $strip}] [$core xMax] [$core yMax]]
+        }
+        default {
+            error "unknown output edge $output_edge"
+        }
+    }
     foreach bterm [$block getBTerms] {
         if {![string match pay_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
         set register [output_register $bterm]
@@ -517,11 +701,15 @@ check output_registers {
         if {[um [expr {$dx + $dy}]] > 10.0} {
             lappend far "[$bterm getName] [format %.1f [um [expr {$dx + $dy}]]] um"
         }
+        lassign $strip_box x1 y1 x2 y2
+        if {[$box xMin] < $x1 || [$box yMin] < $y1 || [$box xMax] > $x2 || [$box yMax] > $y2} {
+            lappend far "[$register getName] outside the $output_edge strip"
+        }
     }
     verdict output_registers [expr {$count && ![llength $far]}] "$count registers [join [lrange $far 0 3] {, }]"
 }
 
-# Management registers in the north-east, under the register port's pins
+# Management registers in the register file's corner, under the register port's pins
 check management_registers {
     set x 0.0
     set y 0.0
@@ -535,8 +723,41 @@ check management_registers {
     }
     set x [expr {$x / max($count, 1)}]
     set y [expr {$y / max($count, 1)}]
-    verdict management_registers [expr {$count && $x > [$die dx] / 2 && $y > [$die dy] / 2}] \
+    switch -- $register_file_place {
+        north_east {
+            set inside [expr {$x > [$die dx] / 2 && $y > [$die dy] / 2}]
+        }
+        north_west {
+            set inside [expr {$x < [$die dx] / 2 && $y > [$die dy] / 2}]
+        }
+        default {
+            error "unknown register file place $register_file_place"
+        }
+    }
+    verdict management_registers [expr {$count && $inside}] \
         "$count registers centred at [format %.1f [um $x]] [format %.1f [um $y]] um"
+}
+
+# Deskew control in the strip between the bank and the east core edge, within the bank's height
+if {$deskew_ctrl_scope ne ""} {
+    check deskew_ctrl_strip {
+        lassign [bank_box] bank_x1 bank_y1 bank_x2 bank_y2
+        set outside {}
+        set count 0
+        foreach inst $cells {
+            if {![string match "$deskew_ctrl_scope.*" [$inst getName]]} continue
+            incr count
+            set box [$inst getBBox]
+            if {[$box xMin] < $bank_x2 || [$box xMax] > [$core xMax] || [$box yMin] < $bank_y1 || [$box yMax] > $bank_y2} {
+                lappend outside [$inst getName]
+            }
+        }
+        verdict deskew_ctrl_strip [expr {$count && ![llength $outside]}] \
+            "$count cells of $deskew_ctrl_scope, [llength $outside] outside [format %.2f [um $bank_x2]] to\
+            [format %.2f [um [$core xMax]]] um by [format %.2f [um $bank_y1]] to [format %.2f [um $bank_y2]] um [lrange $outside 0 2]"
+    }
+} else {
+    puts "check_floorplan: $flow_level keeps no deskew control strip"
 }
 
 # Scan flops: every flop but the asynchronous reset synchronizers and the spares is a scan flop on the shift enable

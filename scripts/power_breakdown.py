@@ -112,12 +112,14 @@ def read_stated_power(path, seen=None):
     except tomllib.TOMLDecodeError as error:
         stop(f"{path} is not TOML: {error}")
     stated = dict(config.get("power", {}).get("macro_mw", {}))
-    if "include" in config:
-        root = path.resolve().parent.parent
-        include = next((candidate for candidate in (root / config["include"], Path(config["include"]))
-                        if candidate.exists()), None)
+    includes = config.get("include", [])
+    if isinstance(includes, str):
+        includes = [includes]
+    root = path.resolve().parent.parent
+    for name in includes:
+        include = next((candidate for candidate in (root / name, Path(name)) if candidate.exists()), None)
         if include is None:
-            stop(f"{path} includes {config['include']}, which is not found")
+            stop(f"{path} includes {name}, which is not found")
         for cell, value in read_stated_power(include, seen).items():
             if cell in stated:
                 stop(f"stated power of {cell} given twice, in {path} and {include}")

@@ -1,11 +1,6 @@
 # Floorplan settings
 
 set start_utilization 0.62
-set core_aspect 1.5
-
-# Core width and height frozen with the RTL at release 1.0. Since then the revision tie cells have grown the
-# synthesized area by 0.15%, which would move the core by one row and the memories with it.
-set frozen_core {176.094 117.180}
 set core_margin 2.16
 set macro_halo_x 1.08
 set macro_halo_y 1.08
@@ -20,3 +15,20 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set output_strip_width 3.24
 set register_file_scope u_reg_file
+
+# Each level's outline and arrangement: FLOW_LEVEL names the level that a stage builds or a check reads
+if {![info exists ::env(FLOW_LEVEL)]} {
+    error "settings: FLOW_LEVEL is not set, so the level's floorplan settings can't be read"
+}
+set flow_level $::env(FLOW_LEVEL)
+set level_settings [file join [file dirname [info script]] levels $flow_level.tcl]
+if {![file exists $level_settings]} {
+    error "settings: no floorplan settings for level $flow_level ($level_settings)"
+}
+source $level_settings
+
+# Changed settings for a trial or a planted fault, read last
+if {[info exists ::env(FLOORPLAN_OVERRIDES)] && $::env(FLOORPLAN_OVERRIDES) ne ""} {
+    puts "settings: overrides from $::env(FLOORPLAN_OVERRIDES)"
+    source $::env(FLOORPLAN_OVERRIDES)
+}

@@ -4,10 +4,16 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-database=${1:-build/backend/final/gmp_mapper.odb}
-record=${2:-build/flow/reports/spares.tsv}
-build=${3:-build/backend/spares_bad}
+# The level's own files unless given; the check reads the level's floorplan settings
+level=${FLOW_LEVEL:?FLOW_LEVEL is not set, name the level that the layout belongs to}
+level_value() {
+  make -s --no-print-directory LEVEL="$level" --eval="print-value: ; @echo \$($1)" print-value
+}
+database=${1:-$(level_value FINAL_DB)}
+record=${2:-$(level_value SPARE_RECORD)}
+build=${3:-$(level_value BACKEND_BUILD)/spares_bad}
 mkdir -p "$build"
+echo "bad: level $level, database $database"
 for file in "$database" "$record"; do
   if [ ! -r "$file" ]; then
     echo "bad: no $file"
