@@ -10,15 +10,26 @@ cd "$(dirname "$0")/.."
 # starved by short ones.
 cores=${CI_CORES:-15}
 logs=${CI_LOGS:-build/ci}
-mkdir -p "$logs"
-rm -f "$logs"/*.log
 
-# Checks that run beside the layout take its stages as built, and never start a stage of their own
-built=$(make -s --no-print-directory --eval='print-built: ; @echo $(AS_BUILT)' print-built)
-if [ -z "$built" ]; then
-  echo "ci: make gave no list of the layout's stage hashes"
-  exit 1
-fi
+# Read a make variable of one level
+level_value() {
+  make -s --no-print-directory LEVEL="$1" --eval="print-value: ; @echo \$($2)" print-value
+}
+
+# Both layouts read the one synthesis and take its hash as built, so that neither rewrites it while the other
+# reads it. Checks that run beside a layout take its stages as built, and never start a stage of their own.
+ns=gmp_mapper_ns
+synthesis="-o $(level_value gmp_mapper SYNTH_HASH)"
+built=$(level_value gmp_mapper AS_BUILT)
+built_ns=$(level_value $ns AS_BUILT)
+backend=$(level_value gmp_mapper BACKEND_BUILD)
+backend_ns=$(level_value $ns BACKEND_BUILD)
+for value in "$synthesis" "$built" "$built_ns" "$backend" "$backend_ns"; do
+  if [ -z "$value" ] || [ "$value" = "-o " ]; then
+    echo "ci: make gave no list of a level's stage hashes or folders"
+    exit 1
+  fi
+done
 
 names=()
 groups=()
@@ -26,8 +37,8 @@ threads=()
 needs=()
 commands=()
 
-# Add one step: name, group, threads, the step that must pass before it (or -, or after:STEP for a step that
-# must only have ended), and its command
+# Add one step: name, group, threads, the steps that must pass before it (comma-separated, or -, or after:STEP
+# for a step that must only have ended), and its command
 add() {
   names+=("$1")
   groups+=("$2")
@@ -37,46 +48,86 @@ add() {
   commands+=("$*")
 }
 
-# Layout at full size through detailed routing, the ECO and the GDS
-add flow layout 8 - make place FLOW_THREADS=8
-add clock-tree layout 8 flow make cts FLOW_THREADS=8
-add clock-tree-slack layout 1 clock-tree python3 scripts/check_stage_slack.py build/backend/logs/cts.log tb/pending
-add routing layout 8 clock-tree make gds FLOW_THREADS=8
-add router-violations layout 1 routing python3 scripts/check_route.py build/backend/reports tb/pending
-add routed-slack layout 1 routing python3 scripts/check_stage_slack.py build/backend/logs/eco.log tb/pending
+# Synthesis once, then both layouts side by side through detailed routing and the ECO. The GDS is merged on
+# one thread of its own, so that the checks of the final database start beside it.
+add synthesis layout 8 - make synth FLOW_THREADS=8
+add flow-ns layout 6 synthesis make $synthesis place LEVEL=$ns FLOW_THREADS=6
+add flow layout 6 synthesis make $synthesis place FLOW_THREADS=6
+add clock-tree-ns layout 6 flow-ns make $synthesis cts LEVEL=$ns FLOW_THREADS=6
+add clock-tree layout 6 flow make $synthesis cts FLOW_THREADS=6
+add routing-ns layout 6 clock-tree-ns make $synthesis final LEVEL=$ns FLOW_THREADS=6
+add routing layout 6 clock-tree make $synthesis final FLOW_THREADS=6
+add gds-ns layout 1 routing-ns make $synthesis gds LEVEL=$ns FLOW_THREADS=1
+add gds layout 1 routing make $synthesis gds FLOW_THREADS=1
+add clock-tree-slack-ns layout 1 clock-tree-ns python3 scripts/check_stage_slack.py $backend_ns/logs/cts.log tb/pending
+add clock-tree-slack layout 1 clock-tree python3 scripts/check_stage_slack.py $backend/logs/cts.log tb/pending
+add router-violations-ns layout 1 routing-ns python3 scripts/check_route.py $backend_ns/reports tb/pending
+add routed-slack-ns layout 1 routing-ns python3 scripts/check_stage_slack.py $backend_ns/logs/eco.log tb/pending
+add router-violations layout 1 routing python3 scripts/check_route.py $backend/reports tb/pending
+add routed-slack layout 1 routing python3 scripts/check_stage_slack.py $backend/logs/eco.log tb/pending
 
-# Sign-off of the sources and the bench, the unit benches two suites at a time, and the reference model
+# Both levels' sign-off configurations, the sign-off of the sources and the bench, which both levels share,
+# and the short bench runs
+add configurations source 1 - make validate
 add bench source 3 - make bench SIGNOFF_THREADS=3
-add units source 4 - make units UNIT_JOBS=2
 add bench-gates source 2 - make sim-gates
 add bench-late-sync source 2 - make sim-late-sync
 add model source 1 - make model-check
-add ram-faults source 2 - bash tests/units/rx/ram_faults.sh
 
-# Floorplan and scan targets on the placed layout, and their planted faults
+# Floorplan and scan targets on each placed layout, and their planted faults
+add floorplan-check-ns checks 1 flow-ns make $built_ns check-floorplan LEVEL=$ns
+add floorplan-faults-ns checks 1 flow-ns make $built_ns floorplan-faults LEVEL=$ns
 add floorplan-check checks 1 flow make $built check-floorplan
 add floorplan-faults checks 1 flow make $built floorplan-faults
+add floorplan-stops checks 1 synthesis make $synthesis floorplan-stops LEVEL=$ns
+add bank-paths checks 1 flow-ns,flow make $built_ns $built bank-paths LEVEL=$ns
+add bank-paths-faults checks 1 flow-ns make $built_ns bank-paths-faults LEVEL=$ns
 
-# Hand-off views, read back, the timing model against the block, and the model of the wrong corner
-add handoff checks 4 routing make $built handoff HANDOFF_THREADS=4
-add timing-model-wrong-corner checks 1 handoff make $built timing-model-wrong-corner
-
-# Timing report and its planted faults, and the hold report from it
-add timing-report-faults checks 4 routing make $built timing-report-faults FLOW_THREADS=4
-add timing-report checks 4 routing make $built timing-report FLOW_THREADS=4
+# Hand-off views of each level, read back, and the timing model against its layout; the timing report and the
+# hold report from it
+add handoff-ns checks 2 gds-ns make $built_ns handoff LEVEL=$ns HANDOFF_THREADS=2
+add timing-report-ns checks 2 routing-ns make $built_ns timing-report LEVEL=$ns FLOW_THREADS=2
+add hold-report-ns checks 1 after:timing-report-ns make $built_ns hold-report LEVEL=$ns
+add handoff checks 2 gds make $built handoff HANDOFF_THREADS=2
+add timing-report checks 2 routing make $built timing-report FLOW_THREADS=2
 add hold-report checks 1 after:timing-report make $built hold-report
 
-# Constraints and taps on the placed layout
-add early checks 4 flow make $built early SIGNOFF_THREADS=4
+# The checkers' own planted faults that do not depend on the level run on the block: the model of the wrong
+# corner and the timing report's bad copies. Constraints and taps on the block's placed layout.
+add timing-model-wrong-corner checks 1 handoff make $built timing-model-wrong-corner
+add early checks 2 flow make $built early SIGNOFF_THREADS=2
+add timing-report-faults checks 2 routing make $built timing-report-faults FLOW_THREADS=2
 
-# Own gate-level checks on the final views, and their planted faults
-add equivalence checks 4 routing make $built equivalence EQUIVALENCE_THREADS=4
+# Own gate-level checks on each level's final views, and their planted faults
+add equivalence checks 2 routing make $built equivalence EQUIVALENCE_THREADS=2
 add scan-shift checks 2 routing make $built scan-shift
 add scan-shift-faults checks 2 routing make $built scan-shift-faults
 add reset-x checks 2 routing make $built reset-x
 add reset-x-faults checks 2 routing make $built reset-x-faults
 add spares checks 1 routing make $built check-spares
 add spares-faults checks 1 routing make $built check-spares-faults
+add equivalence-ns checks 2 routing-ns make $built_ns equivalence LEVEL=$ns EQUIVALENCE_THREADS=2
+add scan-shift-ns checks 2 routing-ns make $built_ns scan-shift LEVEL=$ns
+add scan-shift-faults-ns checks 2 routing-ns make $built_ns scan-shift-faults LEVEL=$ns
+add reset-x-ns checks 2 routing-ns make $built_ns reset-x LEVEL=$ns
+add reset-x-faults-ns checks 2 routing-ns make $built_ns reset-x-faults LEVEL=$ns
+add spares-ns checks 1 routing-ns make $built_ns check-spares LEVEL=$ns
+add spares-faults-ns checks 1 routing-ns make $built_ns check-spares-faults LEVEL=$ns
+
+# Unit benches two suites at a time, and the memory wrapper's planted faults, in the room that the layouts leave
+add units source 4 - make units UNIT_JOBS=2
+add ram-faults source 2 - bash tests/units/rx/ram_faults.sh
+
+# List the steps without running them
+if [ -n "${CI_LIST:-}" ]; then
+  for (( index = 0; index < ${#names[@]}; index++ )); do
+    printf "%-26s %-7s %2s  %-20s %s\n" "${names[index]}" "${groups[index]}" "${threads[index]}" "${needs[index]}" \
+      "${commands[index]}"
+  done
+  exit 0
+fi
+mkdir -p "$logs"
+rm -f "$logs"/*.log
 
 # Run one step with its log, which opens with the command and closes with the step's time
 run_step() {
@@ -127,8 +178,14 @@ while true; do
     [ "${state[index]}" = waiting ] || continue
     need=${needs[index]#after:}
     need_state=passed
-    for (( other = 0; other < count; other++ )); do
-      [ "${names[other]}" = "$need" ] && need_state=${state[other]}
+    for one in ${need//,/ }; do
+      for (( other = 0; other < count; other++ )); do
+        [ "${names[other]}" = "$one" ] || continue
+        case ${state[other]} in
+          failed | skipped) need_state=${state[other]} ;;
+          waiting | running) [ "$need_state" = passed ] && need_state=${state[other]} ;;
+        esac
+      done
     done
     [ "$need" = "${needs[index]}" ] || need_state=${need_state/failed/passed}
     case $need_state in
