@@ -1205,10 +1205,76 @@ over the edges that reach them. On the release 2.0 database (run 41) each write
 gate passes 70.0 of the 644.6 million ``clk_rx`` cycles a second, and each
 read gate 70.0 of the 210.9 million cycles of its lane's read clock, at
 1.358 pJ an edge. That saves 1.560 mW a macro at the write clock and
-0.383 mW at the read clock, 62.4 and 15.3 mW over the 40 macros. The
-workload writes and reads one block in 9.2 ``clk_rx`` cycles a lane on
-average over the whole run, against one in 8.25 at the line rate, so the
-saving at the line rate is a little smaller than measured.
+0.383 mW at the read clock, 62.4 and 15.3 mW over the 40 macros.
+
+The workload writes and reads one block in 9.2 ``clk_rx`` cycles a lane on
+average over the whole run, its start included, against one in 8.25 at the
+line rate. Its block rate is 70.0 million a second a lane, and the line
+rate's is 78.1 million, 11.6% more. For the power at the line rate, you scale
+each rate that follows the blocks by 9.2 / 8.25, keep each free-running
+clock as it is, and charge 1.358 pJ on each of the two edges of a cycle:
+
+* ``clk_rx`` at the write gates' input runs free and stays at 644.6 MHz.
+* A write gate passes one cycle for each block written and a read gate one
+  for each block read (``issue``), so both rise to 78.1 MHz.
+* The lane's read clock at the read gates' input pulses three times a block
+  (for the issue, the read in flight and the pop, 210.9 over 70.0 million in
+  the workload), so it rises with the blocks too, to 235.3 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate or power
+     - Workload
+     - Line rate
+   * - blocks a lane (million a second)
+     - 70.0
+     - 78.1
+   * - ``clk_rx`` at the write gates (MHz)
+     - 644.6
+     - 644.6
+   * - write gates' output (MHz)
+     - 70.0
+     - 78.1
+   * - lane's read clock at the read gates (MHz)
+     - 210.9
+     - 235.3
+   * - read gates' output (MHz)
+     - 70.0
+     - 78.1
+   * - 40 deskew macros at their clock pins (mW)
+     - 15.21
+     - 16.97
+   * - saved by the write gates (mW)
+     - 62.4
+     - 61.5
+   * - saved by the read gates (mW)
+     - 15.3
+     - 17.1
+   * - payload memories' write clock (MHz)
+     - 429.5
+     - 479.1
+   * - block, power check (mW)
+     - 165.66
+     - 168.0, at most 171.3
+
+Each deskew macro takes 2 × 1.358 pJ × (78.1 + 78.1) MHz = 0.424 mW at its
+clock pins at the line rate, against 0.380 mW in the workload, which adds
+1.76 mW over the 40. The write gates save 61.5 mW, a little less than
+measured, since ``clk_rx`` stays as it is while more of its cycles pass. The
+read gates save 17.1 mW, more than measured, because the read clock that
+they stop grows with the blocks as well, so the two together save 78.6 mW
+against 77.7 mW. The payload memories' write clock is gated by the words
+that arrive, so it follows the blocks too. At the payload view's own
+1.348 pJ an edge (its internal power over the edges of both its clocks)
+that adds 0.54 mW, while the read clock is the free ``clk_core``.
+
+The block then reads 165.66 + 1.76 + 0.54 = 168.0 mW at the line rate. The
+stated memory power and the leakage do not depend on the rate, and most of
+the 28.8 mW of dynamic power in the standard cells is spent in the clock
+trees and at the flip-flops' clock pins, largely on free-running clocks. If
+all of it followed the blocks, it would add 3.3 mW at most, so the block
+stays at or below 171.3 mW at the line rate, 18.7 mW inside the goal.
 
 The write gate changes no write. Its enable is ``write_enable`` of the lane
 (``block_valid && am_lock``), the net that drives ``wen_in`` of both

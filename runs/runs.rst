@@ -399,3 +399,6 @@ Records of the runs that decided something:
 * ``runs/13_power.rst``: release 2.0, the memory gates on the clock trees,
   the power they recover, the global-routing overflow and the input-port
   buffers (runs 34 to 40), and the record and release runs (41 and 42)
+* ``runs/14_tight_figures.rst``: the ``clk_rx`` sinks that set the skew of
+  release 2.0 and the endpoints that its hold cells pad, read on the final
+  database of run 42

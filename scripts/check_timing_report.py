@@ -26,6 +26,10 @@ KEYS["routed standard cells"] = "routed_cells"
 KEYS["hold-buffer area share"] = "hold_buffer_share"
 KEYS["SLVT share of cells"] = "slvt_share"
 
+# Path classes of the worst hold endpoints
+CLASSES = ("scan_shift", "scan_enable", "register", "capture", "port_input", "synchronizer", "memory_write",
+           "memory_read", "clock_gate_enable", "output_port", "reset_removal")
+
 LIMIT_LINE = re.compile(
     r"(?P<verdict>PASS|FAIL) (?P<name>.+?) (?P<value>-?[0-9]+(?:\.[0-9]+)?|n/a)(?: (?:ps|%))?, "
     r"limit (?:at least |at most )?-?[0-9.]+(?: to -?[0-9.]+)?(?: (?:ps|%))?$"
@@ -75,5 +79,49 @@ for line in lines[lines.index("Limits") + 1:]:
 absent = sorted(set(KEYS) - seen)
 for name in absent:
     print(f"timing: limit missing from the report: {name}")
-print(f"timing: {len(seen)} limits read, {failed} missed and not listed, {len(absent)} missing, {broken} unparsed")
-sys.exit(1 if failed or broken or absent else 0)
+
+
+def section(title):
+    """Lines of a section after its title and column heading, up to the next blank line"""
+    starts = [index for index, line in enumerate(lines) if line.startswith(title)]
+    if not starts:
+        return None
+    body = []
+    for line in lines[starts[0] + 2:]:
+        if not line.strip():
+            break
+        body.append(line)
+    return body
+
+
+# Each mode and corner names the endpoint that sets its worst hold slack, with the same slack as the timing table
+hold_slack = {}
+for line in section("Timing by mode and corner") or []:
+    fields = line.split()
+    if len(fields) == 7:
+        hold_slack[(fields[0], fields[1])] = fields[4]
+endpoints = {}
+endpoint_lines = section("Worst hold endpoint by mode and corner")
+if endpoint_lines is None:
+    print("timing: no section 'Worst hold endpoint by mode and corner'")
+    broken += 1
+for line in endpoint_lines or []:
+    fields = line.split()
+    if len(fields) != 6 or fields[3] not in CLASSES or (fields[0], fields[1]) in endpoints:
+        print(f"timing: unparsed worst hold endpoint line: {line}")
+        broken += 1
+        continue
+    mode, corner, slack, path_class, endpoint, startpoint = fields
+    endpoints[(mode, corner)] = fields
+    if slack != hold_slack.get((mode, corner)):
+        print(f"timing: worst hold endpoint of {mode} {corner} has {slack} ps, the timing table "
+              f"{hold_slack.get((mode, corner), 'nothing')}")
+        broken += 1
+        continue
+    print(f"timing: worst hold {mode} {corner} {slack} ps, {path_class}, {startpoint} to {endpoint}")
+unnamed = [f"{mode} {corner}" for mode in MODES for corner in CORNERS if (mode, corner) not in endpoints]
+for name in unnamed:
+    print(f"timing: no worst hold endpoint for {name}")
+print(f"timing: {len(seen)} limits read, {failed} missed and not listed, {len(absent) + len(unnamed)} missing, "
+      f"{broken} unparsed")
+sys.exit(1 if failed or broken or absent or unnamed else 0)

@@ -13,8 +13,13 @@ set insertion_tolerance 10.0
 set insertion_corner SS
 set utilization_target 62.0
 set utilization_tolerance 1.0
-set outline_target 1.50
 set outline_tolerance 0.02
+
+# Outline ratio of the level, width over height, from its floorplan settings
+set outline_target [apply {{settings} {
+    source $settings
+    return $core_aspect
+}} [file join [file dirname [file dirname [file normalize [info script]]]] flow settings floorplan.tcl]]
 set hold_share_limit 6.0
 set slvt_share_limit 35.0
 
@@ -190,6 +195,155 @@ foreach mode $modes {
             [figure $hold_tns %.1f "$scene hold TNS"] [figure $failures %.0f "$scene hold failures"]]
     }
 }
+
+# Sort the hold endpoints into path classes by the pin that a path ends at. The first stages of synchronizers
+# are found by their RTL name. Data pins of other flip-flops are split by where the path starts.
+set memory_write_pins {wen_in wdata_in* waddr_in* wmask_in*}
+set memory_read_pins {ren_in raddr_in*}
+set synchronizer_pattern *first_stage*
+set memory_cells {}
+set gate_pins {}
+foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] isBlock]} {
+        dict set memory_cells $inst_name 1
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gate_pins $inst_name/ENA $inst_name/SE
+    }
+}
+set endpoint_pins [dict create scan_shift {} scan_enable {} data {} synchronizer {} memory_write {} \
+    memory_read {} reset_removal [all_registers -async_pins] clock_gate_enable [get_pins $gate_pins] \
+    output_port [all_outputs]]
+foreach pin [all_registers -data_pins] {
+    set pin_name [get_property $pin lib_pin_name]
+    set inst_name [get_full_name [get_property $pin instance]]
+    if {[dict exists $memory_cells $inst_name]} {
+        set class ""
+        foreach {pattern memory_class} [list $memory_write_pins memory_write $memory_read_pins memory_read] {
+            foreach each $pattern {
+                if {[string match $each $pin_name]} {
+                    set class $memory_class
+                }
+            }
+        }
+        if {$class eq ""} {
+            give_up "memory pin $inst_name/$pin_name is in no hold path class"
+        }
+    } elseif {$pin_name eq "SI"} {
+        set class scan_shift
+    } elseif {$pin_name eq "SE"} {
+        set class scan_enable
+    } elseif {[string match $synchronizer_pattern $inst_name]} {
+        set class synchronizer
+    } else {
+        set class data
+    }
+    dict lappend endpoint_pins $class $pin
+}
+set clock_ports {clk_core clk_rx clk_reg}
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+        lappend data_inputs $port
+    }
+}
+set register_starts [all_registers -clock_pins]
+
+# Each class with the endpoints and startpoints that its paths take. Data pins are reached from registers or
+# memories, which is the capture path in the capture mode, or from ports.
+proc class_query {class} {
+    switch $class {
+        register - capture {
+            return [list -from $::register_starts -to [dict get $::endpoint_pins data]]
+        }
+        port_input {
+            return [list -from $::data_inputs -to [dict get $::endpoint_pins data]]
+        }
+        default {
+            return [list -to [dict get $::endpoint_pins $class]]
+        }
+    }
+}
+proc hold_classes {mode} {
+    list scan_shift scan_enable [expr {$mode eq "capture" ? "capture" : "register"}] port_input synchronizer \
+        memory_write memory_read clock_gate_enable output_port reset_removal
+}
+
+# Classes that each mode must time, whatever else its constants switch off
+set timed_classes {
+    func    {register port_input memory_write memory_read clock_gate_enable output_port}
+    shift   {scan_shift}
+    capture {scan_shift scan_enable capture port_input memory_write memory_read clock_gate_enable}
+}
+
+# Find the worst hold path of each class in one scene: slack, endpoint and startpoint, or nothing where the
+# class has no timed path there
+proc worst_hold {scene arguments} {
+    set worst {}
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene {*}$arguments -group_path_count 1 \
+            -endpoint_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $path_end endpoint]] \
+                [get_full_name [get_property $path_end startpoint]]]
+        }
+    }
+    return $worst
+}
+
+report_line
+report_line "Worst hold path by mode, corner and class (ps)"
+report_line [format "%-8s %-6s %-18s %10s  %s" mode corner class "hold slack" "endpoint startpoint"]
+set worst_class {}
+foreach mode $modes {
+    foreach corner $corners {
+        set scene ${mode}_$corner
+        set worst {}
+        foreach class [hold_classes $mode] {
+            if {[catch {worst_hold $scene [class_query $class]} found]} {
+                puts "timing_report: $scene $class not searched: $found"
+                lappend missing "$scene $class worst hold path"
+                continue
+            }
+            if {![llength $found]} {
+                if {$class in [dict get $timed_classes $mode]} {
+                    lappend missing "$scene $class worst hold path"
+                }
+                report_line [format "%-8s %-6s %-18s %10s" $mode $corner $class "not timed"]
+                continue
+            }
+            lassign $found slack endpoint startpoint
+            report_line [format "%-8s %-6s %-18s %10s  %s %s" $mode $corner $class \
+                [figure $slack %.1f "$scene $class hold slack"] $endpoint $startpoint]
+            if {![llength $worst] || $slack < [lindex $worst 0]} {
+                set worst [list $slack $class $endpoint $startpoint]
+            }
+        }
+        dict set worst_class $scene $worst
+    }
+}
+
+# The worst class must hold the scene's worst hold slack, or some endpoint is in no class
+report_line
+report_line "Worst hold endpoint by mode and corner (ps)"
+report_line [format "%-8s %-6s %10s  %-18s %s" mode corner "hold slack" class "endpoint startpoint"]
+foreach mode $modes {
+    foreach corner $corners {
+        set scene ${mode}_$corner
+        set worst [dict get $worst_class $scene]
+        set scene_slack [dict get $hold_slack $scene]
+        if {![llength $worst] || $scene_slack eq "" || abs([lindex $worst 0] - $scene_slack) > 0.05} {
+            puts "timing_report: $scene: worst hold [dict get $hold_slack $scene] ps, worst over the classes\
+                [lindex $worst 0] ps"
+            lappend missing "$scene worst hold endpoint"
+            report_line [format "%-8s %-6s %10s" $mode $corner n/a]
+            continue
+        }
+        lassign $worst slack class endpoint startpoint
+        report_line [format "%-8s %-6s %10.1f  %-18s %s %s" $mode $corner $scene_slack $class $endpoint $startpoint]
+    }
+}
+puts "timing_report: hold paths sorted into classes"
 
 # Sum the standard cells, with the hold buffers and flavours among them, and the macros. Fill, decaps, taps
 # and other cells without logic are left out.
@@ -367,7 +521,6 @@ proc arrival {pin clock scene} {
 
 # Find each register's clock port: its functional clock's, and in the scan modes the port whose tree
 # reaches it. Each group of a mode lists its clock and its registers by name.
-set clock_ports {clk_core clk_rx clk_reg}
 set register_cells {}
 foreach cell [all_registers -cells] {
     dict set register_cells [get_full_name $cell] 1

@@ -82,8 +82,8 @@ done
 # end as not computed
 echo "bad: netlist started at $(date +%H:%M:%S)"
 report=$build/timing_netlist.rpt
-make --no-print-directory timing-report FLOW_THREADS="$threads" TIMING_DB="$database" TIMING_REPORT="$report" \
-  TIMING_NETLIST="$build/no_such_netlist.v" > "$build/timing_netlist.log" 2>&1
+make --no-print-directory -o "$database" timing-report FLOW_THREADS="$threads" TIMING_DB="$database" \
+  TIMING_REPORT="$report" TIMING_NETLIST="$build/no_such_netlist.v" > "$build/timing_netlist.log" 2>&1
 if grep -q "^FAIL starting utilization n/a" "$report" && grep -q "^Not computed: .*starting utilization" "$report" \
     && grep -q "timing-report.*Error" "$build/timing_netlist.log"; then
   caught=$((caught + 1))
@@ -97,7 +97,7 @@ fi
 # which passes once its misses are listed
 base=$build/timing_trees.rpt
 if [ -r "$base" ] && grep -q "^Limits$" "$base"; then
-  for case in dropped extra unlimited uncomputed listed; do
+  for case in dropped extra unlimited uncomputed unnamed listed; do
     copy=$build/check_$case.rpt
     case $case in
       dropped) grep -v "^PASS routed standard cells\|^FAIL routed standard cells" "$base" > "$copy"
@@ -108,6 +108,9 @@ if [ -r "$base" ] && grep -q "^Limits$" "$base"; then
         reason="no Limits section" ;;
       uncomputed) cp "$build/timing_netlist.rpt" "$copy"
         reason="unparsed limit line: Not computed" ;;
+      unnamed) awk '/^Worst hold endpoint by mode and corner/ {inside = 1; print; next}
+          inside && /^mode / {print; next} inside && NF == 0 {inside = 0} !inside {print}' "$base" > "$copy"
+        reason="no worst hold endpoint for func SS" ;;
       listed) cp "$base" "$copy"
         reason="0 missed and not listed, 0 missing, 0 unparsed" ;;
     esac
@@ -123,6 +126,19 @@ if [ -r "$base" ] && grep -q "^Limits$" "$base"; then
       echo "bad: checker on $case report: status $status, expected $want and '$reason', see $build/check_$case.log"
     fi
   done
+
+  # The hold report reads the same lines and must refuse the copy without them
+  if python3 scripts/hold_report.py "$build/check_unnamed.rpt" "$build/hold_unnamed.rst" \
+      > "$build/hold_unnamed.log" 2>&1; then
+    missed=$((missed + 1))
+    echo "bad: hold report on unnamed report: passed, see $build/hold_unnamed.log"
+  elif grep -q "no worst hold endpoint for func SS" "$build/hold_unnamed.log"; then
+    caught=$((caught + 1))
+    echo "bad: hold report on unnamed report: $(cat "$build/hold_unnamed.log")"
+  else
+    missed=$((missed + 1))
+    echo "bad: hold report on unnamed report failed for another reason, see $build/hold_unnamed.log"
+  fi
 else
   missed=$((missed + 1))
   echo "bad: no complete report $base for the checker cases"
