@@ -84,3 +84,31 @@ proc cell_area {} {
     }
     expr {$area / double($::dbu * $::dbu)}
 }
+
+# Area share of the hold cells, in percent of the standard cells
+proc hold_share {} {
+    set area 0
+    foreach inst [$::block getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+        }
+    }
+    expr {100.0 * $area / double($::dbu * $::dbu) / [cell_area]}
+}
+
+# Margin of a hold repair: the stage's own, or just under zero once the hold cells come within 0.6% of the cell
+# area of the level's budget, since a repair with a margin of 0 or more also pads ends that meet it, by up to
+# that much. Just under zero, it mends only misses.
+proc hold_repair_margin {margin} {
+    if {$::hold_cell_budget eq ""} {
+        return $margin
+    }
+    set share [hold_share]
+    if {$share <= $::hold_cell_budget - 0.6} {
+        puts "hold: cells at [format %.2f $share]% of the cell area, repair with a margin of $margin ps"
+        return $margin
+    }
+    puts "hold: cells at [format %.2f $share]% of the cell area, within 0.6% of the [format %.1f $::hold_cell_budget]% budget, repair of misses only"
+    return -0.1
+}

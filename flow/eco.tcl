@@ -4,6 +4,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/settings/route.tcl
 source [file dirname [info script]]/settings/cts.tcl
 source [file dirname [info script]]/settings/eco.tcl
+source [file dirname [info script]]/settings/floorplan.tcl
 source [file dirname [info script]]/trees.tcl
 define_mode_scenes {func shift capture}
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -154,7 +155,7 @@ if {$missed} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal
     foreach mode {shift capture func} {
         set_mode $mode
-        repair_timing -hold -hold_margin $eco_hold_margin
+        repair_timing -hold -hold_margin [hold_repair_margin $eco_hold_margin]
     }
     set_mode func
     incr changed

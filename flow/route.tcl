@@ -23,8 +23,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal
 foreach mode {shift capture func} {
     set_mode $mode
-    set margin [expr {[dict exists $route_hold_margin $mode] ? [dict get $route_hold_margin $mode] : $hold_margin}]
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin [hold_repair_margin $hold_margin]
 }
 set_mode func
 detailed_placement

@@ -2,6 +2,9 @@
 
 source [file dirname [info script]]/settings/floorplan.tcl
 source [file dirname [info script]]/settings/spares.tcl
+if {$level_spare_search_radius ne ""} {
+    set spare_search_radius $level_spare_search_radius
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

@@ -65,5 +65,9 @@ set core_tap_x {}
 set core_tap_y {}
 set root_inset 1.0
 
-# Hold margin of the repair at global route in each mode: empty for the route stage's own
-set route_hold_margin {}
+# Share of the cell area that hold cells may reach before the repairs after the tree stage stop padding ends
+# that meet their margin: empty for no such limit
+set hold_cell_budget {}
+
+# How far a spare cluster may move off its grid point: empty for the spare settings' own
+set level_spare_search_radius {}

@@ -56,10 +56,14 @@ set core_tap_x {20.552 94.120}
 set core_tap_y {}
 set root_inset 1.0
 
-# Hold margin of the repair at global route in each mode. Where no end misses its margin, the repair pads ends
-# that meet it, up to 0.6% of the cell area in each mode: on the first layout, with 5 ps in every mode, the
-# capture and functional repairs found no miss and padded 1,744 ends (worst hold 6.1 ps at FF before them),
-# which took the hold cells from 4.4% to 5.95% of the cell area. With a margin just under zero there, they mend
-# only misses. The shift repair keeps its 5 ps, since with none the reset port's path into the core reset
-# synchronizer ended 2.5 ps short at SS in the scan modes.
-set route_hold_margin {shift 5.0 capture -0.1 func -0.1}
+# Share of the cell area that hold cells may reach before the repairs after the tree stage stop padding ends
+# that meet their margin. A hold repair with a margin of 0 or more also pads ends that already meet it, up to
+# 0.6% of the cell area in each mode: on the first layout, with 5 ps in every mode, the route stage's capture
+# and functional repairs padded 1,744 ends (worst hold 6.1 ps at FF before them), which took the hold cells
+# from 4.4% to 5.95% of the cell area. From 0.6% under the budget on, a repair mends only misses.
+set hold_cell_budget 5.4
+
+# How far a spare cluster may move off its grid point. At the spare settings' 10 um, 8 of the derivative's 67
+# grid points found no room, on memories, halos or pin fields, which left 59 whole clusters against the 60
+# required.
+set level_spare_search_radius 14.0
