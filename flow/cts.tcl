@@ -842,6 +842,31 @@ foreach mode {func shift capture} {
     }
 }
 insertion_report "repaired"
+
+# Bring each tree's mean at its port registers back to the target after the repairs, where the level asks for
+# it. On the derivative the repairs took clk_core from 379.8 to 388.2 ps and routing to 394.3 ps, past the
+# 390 ps limit, and no size of its root buffers trimmed it back in the ECO.
+if {$retrim_roots} {
+    foreach inst $placed_buffers {
+        unset_dont_touch [$inst getName]
+        unset_dont_touch [[[$inst findITerm Y] getNet] getName]
+    }
+    foreach port {clk_core clk_rx clk_reg} head {clk_core_trunk_0 clk_rx_root clk_reg_root} {
+        match_root $port $head $target_insertion [dict get $port_pins $port]
+    }
+    detailed_placement
+    foreach inst $placed_buffers {
+        set_dont_touch [$inst getName]
+        set_dont_touch [[[$inst findITerm Y] getNet] getName]
+    }
+    estimate_parasitics -placement
+    insertion_report "retrimmed"
+    foreach mode {func shift capture} {
+        foreach corner {SS FF} {
+            puts "cts: retrimmed $mode $corner setup [format %.1f [worst_slack -max -scene ${mode}_$corner]] ps hold [format %.1f [worst_slack -min -scene ${mode}_$corner]] ps"
+        }
+    }
+}
 report_checks -path_delay max -scenes func_SS -group_path_count 3 -format full_clock_expanded > $reports/cts_timing.rpt
 report_checks -path_delay min -scenes {func_FF capture_FF} -group_path_count 3 -format full_clock_expanded >> $reports/cts_timing.rpt
 

@@ -85,6 +85,20 @@ foreach bterm [$block getBTerms] {
     incr changed
 }
 
+# Repair slew and load on the extracted wires where the level asks for it. On the derivative a repair inverter
+# at the east strip drove four register-file pins 105 um west, at 368 ps of slew at SS against 320 ps, which
+# the estimate at global route had passed.
+if {$eco_repair_slew} {
+    if {!$changed} {
+        remove_fillers
+        global_route -start_incremental
+    }
+    set area_before_slew [cell_area]
+    repair_design
+    puts "eco: slew and load repaired on the extracted wires, [format %.1f [expr {[cell_area] - $area_before_slew}]] um2 added"
+    incr changed
+}
+
 # Trim the root of each tree whose mean arrival at its port registers misses the target at SS on the extracted
 # wires: size the one buffer of the root's unbranched chain, from the clock port to the head of the tree, that
 # brings the mean nearest the target. The head itself is left as built, since it sets the slew of the whole

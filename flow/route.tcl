@@ -38,6 +38,36 @@ global_connect
 check_placement
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer $top_signal_layer -verbose 1
+
+# Route again the signal nets that the router left in violation, with their wires taken out, up to twice. The
+# derivative's router left 27 violations beside one store memory's pin column on one run.
+proc violating_nets {report} {
+    set names {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$::block findNet [string map {\\ {}} $name]]
+            if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $names $net] < 0} {
+                lappend names $net
+            }
+        }
+    }
+    close $channel
+    return $names
+}
+for {set round 1} {$round <= 2} {incr round} {
+    set nets [violating_nets $reports/route_drc.rpt]
+    if {![llength $nets]} break
+    puts "route: round $round, [llength $nets] nets in violation routed again"
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer $top_signal_layer -verbose 1
+}
 check_antennas -report_file $reports/antenna.rpt
 
 write_db $::env(STAGE_OUTPUT)

@@ -71,3 +71,9 @@ set hold_cell_budget {}
 
 # How far a spare cluster may move off its grid point: empty for the spare settings' own
 set level_spare_search_radius {}
+
+# Trim each tree's root again after the tree stage's repairs, back to the target insertion
+set retrim_roots 0
+
+# Repair slew and load again in the ECO, on the extracted wires
+set eco_repair_slew 0

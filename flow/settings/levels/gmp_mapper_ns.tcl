@@ -67,3 +67,9 @@ set hold_cell_budget 5.4
 # grid points found no room, on memories, halos or pin fields, which left 59 whole clusters against the 60
 # required.
 set level_spare_search_radius 14.0
+
+# Trim each tree's root again after the tree stage's repairs, back to the target insertion
+set retrim_roots 1
+
+# Repair slew and load again in the ECO, on the extracted wires
+set eco_repair_slew 1
