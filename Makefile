@@ -230,6 +230,14 @@ else
 	exit $$status
 endif
 
+# Layer-by-layer XOR of the level's GDS against another, such as an earlier release's, whose header carries
+# the date it was written
+GDS_REFERENCE ?=
+.PHONY: gds-xor
+gds-xor: $(FINAL_GDS)
+	@[ -n "$(GDS_REFERENCE)" ] || { echo "gds-xor: set GDS_REFERENCE to the GDS to compare with"; exit 1; }
+	$${PYTHON_EXE:-python3} scripts/gds_xor.py $(FINAL_GDS) $(GDS_REFERENCE)
+
 # What CI runs on every landing
 ci:
 	bash scripts/ci.sh

@@ -99,6 +99,29 @@ if {$eco_repair_slew} {
     incr changed
 }
 
+# Pad each client input whose hold at FF in the scan modes stands under the level's floor, with a buffer in
+# front of its register. The sign-off command's port timing read these paths 6 ps worse than the flow on the
+# derivative: rx_data[64] into u_rx_demux at +0.9 ps here and -5.1 ps there.
+if {$eco_port_hold_floor ne ""} {
+    if {!$changed} {
+        remove_fillers
+        global_route -start_incremental
+    }
+    set padded 0
+    foreach path [find_timing_paths -path_delay min -from [get_ports rx_data*] -scenes shift_FF -group_path_count 1000 \
+            -endpoint_path_count 1 -slack_max $eco_port_hold_floor] {
+        set pin_name [get_full_name [get_property $path endpoint]]
+        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        lassign [$inst getLocation] x y
+        insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $eco_port_hold_buffer \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name hold_port_$padded -net_name hold_port_net_$padded
+        incr padded
+    }
+    puts "eco: $padded client inputs under [format %.1f $eco_port_hold_floor] ps of hold at FF padded"
+    incr changed
+}
+
 # Trim the root of each tree whose mean arrival at its port registers misses the target at SS on the extracted
 # wires: size the one buffer of the root's unbranched chain, from the clock port to the head of the tree, that
 # brings the mean nearest the target. The head itself is left as built, since it sets the slew of the whole

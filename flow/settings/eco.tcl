@@ -12,3 +12,6 @@ set eco_gate_fanout 8
 
 # Largest miss of a tree's mean arrival at its port registers, against the target, that the trim leaves
 set eco_trim_tolerance 3.0
+
+# Buffer that pads a client input's hold in the ECO, where the level sets a floor
+set eco_port_hold_buffer BUFx2_ASAP7_75t_R

@@ -77,3 +77,6 @@ set retrim_roots 0
 
 # Repair slew and load again in the ECO, on the extracted wires
 set eco_repair_slew 0
+
+# Hold at FF in the scan modes, in ps, under which the ECO pads a client input: empty for none
+set eco_port_hold_floor {}
