@@ -99,18 +99,31 @@ if {$eco_repair_slew} {
     incr changed
 }
 
-# Pad each client input whose hold at FF in the scan modes stands under the level's floor, with a buffer in
-# front of its register. The sign-off command's port timing read these paths 6 ps worse than the flow on the
-# derivative: rx_data[64] into u_rx_demux at +0.9 ps here and -5.1 ps there.
+# Pad each client input, and each synchronizer's first stage, whose hold at FF in the scan modes stands under
+# the level's floor, with a buffer in front of its register. The sign-off command read these paths worse than
+# the flow on the derivative: rx_data[64] into u_rx_demux by 6 ps (+0.9 ps here, -5.1 ps there), and the
+# register file's interval data into its clk_core synchronizer, across two trees that one scan clock drives,
+# by 9 ps (+5.8 ps here, -3.2 ps there). The first stages get the floor and the extra margin of the settings.
 if {$eco_port_hold_floor ne ""} {
     if {!$changed} {
         remove_fillers
         global_route -start_incremental
     }
-    set padded 0
+    set ends {}
     foreach path [find_timing_paths -path_delay min -from [get_ports rx_data*] -scenes shift_FF -group_path_count 1000 \
             -endpoint_path_count 1 -slack_max $eco_port_hold_floor] {
-        set pin_name [get_full_name [get_property $path endpoint]]
+        lappend ends [get_full_name [get_property $path endpoint]]
+    }
+    set inputs [llength $ends]
+    foreach path [find_timing_paths -path_delay min -to [get_pins -quiet *first_stage*/D] -scenes shift_FF \
+            -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$eco_port_hold_floor + $eco_crossing_hold_extra}]] {
+        set name [get_full_name [get_property $path endpoint]]
+        if {$name ni $ends} {
+            lappend ends $name
+        }
+    }
+    set padded 0
+    foreach pin_name $ends {
         set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
         lassign [$inst getLocation] x y
         insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $eco_port_hold_buffer \
@@ -118,7 +131,7 @@ if {$eco_port_hold_floor ne ""} {
             -buffer_name hold_port_$padded -net_name hold_port_net_$padded
         incr padded
     }
-    puts "eco: $padded client inputs under [format %.1f $eco_port_hold_floor] ps of hold at FF padded"
+    puts "eco: $inputs client inputs and [expr {$padded - $inputs}] synchronizer first stages padded for hold at FF"
     incr changed
 }
 

@@ -15,3 +15,6 @@ set eco_trim_tolerance 3.0
 
 # Buffer that pads a client input's hold in the ECO, where the level sets a floor
 set eco_port_hold_buffer BUFx2_ASAP7_75t_R
+
+# Hold margin above that floor for a synchronizer's first stage, whose data comes from another tree
+set eco_crossing_hold_extra 4.0
