@@ -242,3 +242,74 @@ own, and the 40 gates each clock one extra flip-flop in a scan chain, so the
 chains are longer and their order is new. The 16 scan outputs now stand on the
 south edge between x = 99.7 and 122.2 um. Take the chain lengths, order and
 output polarity from the netlist.
+
+North-south derivative
+----------------------
+
+``gmp_mapper_ns`` is the same mapper for a chip that places it between a
+SerDes quad to its south and the OTU4 framer to its north. Its ports, their
+protocols, the clocks, resets, port budgets, modes and scan are those of
+``gmp_mapper``, and so is everything in the sections above, except the outline,
+the pin edges and the figures of its own layout below. Its outline is
+121.50 × 180.36 um, 1 to 1.5, long side south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+   * - south
+     - ``rx_data[159:0]`` and ``rst_rx_n``, ``clk_rx`` at mid width,
+       ``clk_core`` and ``rst_core_n`` at the west end
+     - ``clk_rx``, ``clk_core``
+   * - north
+     - ``pay_req[1:0]`` in, ``pay_data[255:0]``, ``pay_valid[1:0]``,
+       ``pay_frame_start[1:0]``, ``pay_row_start[1:0]`` and ``pay_csf`` out
+     - ``clk_core``
+   * - west, y = 128.4 um and above
+     - every ``reg_*`` port, ``clk_reg`` and ``rst_reg_n``
+     - ``clk_reg``
+   * - east, beside the deskew bank
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - scan
+
+The south edge holds 164 pins and the north edge 265, on the edges that are
+as long as the block's west and east edges. The output registers sit within
+10 um of their pins in a strip along the north edge. ``make handoff
+LEVEL=gmp_mapper_ns`` builds the same set of views as the block's into
+``build/gmp_mapper_ns/backend/handoff/``, with the same names, and ``make
+signoff LEVEL=gmp_mapper_ns`` includes it.
+
+Its trees are built to the same 380 ps at SS. The means at the port
+registers of its final layout (run 59, from the project's timing report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - 265
+     - 387.7 ps
+     - 288.9 ps
+     - 235.0 ps
+   * - ``clk_rx``
+     - 160
+     - 379.8 ps
+     - 298.1 ps
+     - 254.9 ps
+   * - ``clk_reg``
+     - 405
+     - 386.1 ps
+     - 288.4 ps
+     - 234.4 ps
+
+``clk_rx`` arrives about 20 ps later than ``clk_core`` at TT and FF in the
+derivative, against within 6 ps in the block, so a chip that hosts both must
+take each level's own table. Its timing model at SS is up to 17.6 ps
+pessimistic on the hold arc of ``reg_addr[15]`` (the block's, 0.3 ps), which
+costs your management bus hold margin only.

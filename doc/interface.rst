@@ -142,6 +142,33 @@ of its ``scan_in``.
 Inputs are sampled on the rising edge of their clock and outputs change after
 it. Every output is driven by a flip-flop.
 
+The mapper comes in two outlines with the same ports and behaviour: the block
+``gmp_mapper``, whose long side runs east to west, and the north-south
+derivative ``gmp_mapper_ns``, whose long side runs south to north. Their pins
+stand on these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``gmp_mapper``
+     - ``gmp_mapper_ns``
+   * - ``rx_data[159:0]``, ``rst_rx_n``, ``clk_rx``
+     - west, ``clk_rx`` at mid height
+     - south, ``clk_rx`` at mid width
+   * - ``pay_*``
+     - east
+     - north
+   * - ``reg_*``, ``clk_reg``, ``rst_reg_n``
+     - north, east half
+     - west, north of y = 128.4 um
+   * - ``clk_core``, ``rst_core_n``
+     - south-west corner, on the south edge
+     - south-west corner, on the south edge
+   * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south
+     - east, beside the deskew bank
+
 Client input
 ------------
 

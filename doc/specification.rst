@@ -1369,6 +1369,155 @@ the new trees leave as it was. By unit, ``lane[*].u_deskew`` falls from
 179.50 to 102.60 mW, of which 100.41 mW is its memories, 80 mW of it
 stated.
 
+North-south derivative
+----------------------
+
+The derivative ``gmp_mapper_ns`` is the same RTL, testbench, modes and
+constraints as ``gmp_mapper``, laid out anew for a transponder that places
+the mapper between a SerDes quad to its south and the OTU4 framer to its
+north. The data still flows along the long side, now from south to north.
+Both levels are built from one commit, and one floorplan script builds both
+from each level's settings.
+
+Outline
+~~~~~~~
+
+The core is the block's frozen core turned on its side: 117.180 um wide
+(2,170 sites) and 176.040 um tall (652 rows), with the block's 2.16 um
+margins. The die is 121.50 × 180.36 um, 21,913.7 um², within the block's
+limit of 21,921 um², and the starting utilization of the release 2.0
+synthesis is 62.19%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - tile
+     - 36.784 × 16.8 um
+     - the block's tile: 6.08 + 24.624 + 6.08 um
+   * - tiles a column
+     - 7
+     - up to 10 fit in (176.04 - 4.32 - 2 × 1.08) um, and 7 leave the band
+       for the store
+   * - bank
+     - 110.352 × 117.6 um
+     - three abutting columns of 7, 7 and 6 tiles, flush with the west core
+       edge above a 4.32 um input strip
+   * - strip east of the bank
+     - 6.83 um
+     - 117.18 - 110.352
+   * - band north of the bank
+     - 51.936 um
+     - 176.04 - 4.32 - 1.08 - 117.6 - 1.08, less 0.024 um where the bank's
+       base is snapped to the 0.048 um track grid
+   * - least band
+     - 43.32 um
+     - store 33.6 + halos 2 × 1.08 + mouths 2 × 2.16 + output strip 3.24
+
+Bank and core side
+~~~~~~~~~~~~~~~~~~
+
+The memories keep their orientations, so a lane tile is the block's: two
+32x46 macros facing across a 24.624 um channel, the west one mirrored. The
+tiles stack in three columns, with lane k in column k / 7 and row k mod 7
+from the south, which keeps the lanes in the order of their ``rx_data``
+pins along the south edge. The columns abut, since no column has room for a
+reorder channel beside it, and the free tile slot at the north end of the
+third column takes core logic.
+
+The first reorder stage, the payload store and the rest of the core side
+stand in the band north of the bank. The store's four 128x64 macros stand in
+one row as two facing pairs, one for each bank of the store, the west macro
+of each pair mirrored so that both face the pair's 8.64 um channel, with each
+pin column halfway between two M5 tracks as in the block. The output
+registers sit in a 3.24 um strip along the north edge, and the register
+file in the north-west under the ``reg_*`` pins. ``deskew_ctrl`` stands in
+the strip east of the bank at mid-height, where it is no farther from any
+tile than in the block.
+
+The core side is every cell outside the lanes less ``deskew_ctrl``, 3,591.9
+um² after the scan swap. The band less the store's macros with their halos
+holds 4,581.1 um², and the free slot 618.0 um².
+
+.. list-table::
+   :header-rows: 1
+
+   * - Room
+     - Area
+     - Core-side density
+   * - band alone
+     - 4,581.1 um²
+     - 0.784
+   * - band and free slot
+     - 5,199.1 um²
+     - 0.691
+   * - band and free slot, ``deskew_ctrl`` included (3,980.1 um²)
+     - 5,199.1 um²
+     - 0.766
+
+Only the second arrangement stays under the 0.70 that the floorplan allows
+any unit outside the tiles. The floorplan script measures the core side in
+these regions and stops above 0.70, and it stops on a band under 43.32 um.
+The block's own measure, over all room outside the tiles and the store,
+reads 0.557 here and cannot see a band that is too small.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - south
+     - ``rx_data[159:0]`` and ``rst_rx_n``, ``clk_rx`` at mid width,
+       ``clk_core`` and ``rst_core_n`` at the west end
+   * - north
+     - every ``pay_*`` port
+   * - west
+     - every ``reg_*`` port, ``clk_reg`` and ``rst_reg_n``, at y = 128.4 um
+       or more, north of the bank
+   * - east
+     - ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``,
+       within the bank's height, facing the strip
+
+A pin that faces the back of a memory has no cells behind it, and its wire
+must climb over the memory's obstruction, so no pin stands along a memory
+edge. The 85 west pins take 52 um of edge at an average pitch of 0.61 um.
+The scan chains are cut into strips along the east edge, by y, and each
+strip's chain runs along its rows.
+
+Clocks
+~~~~~~
+
+``clk_core`` enters at the south-west corner as in the block. Its trunk runs
+through a buffer in the first column's tile channel to the middle of the
+die, which lies in the second column's channel, and splits to four taps in
+the channels of the first and third columns and in the band. Its Manhattan
+length from the pin to the middle is the block's, 144.6 um, so the block's
+trunk buffers and 380 ps insertion delay carry over. ``clk_rx`` enters at
+the middle of the south edge, under the bank, and ``clk_reg`` on the west
+edge in the north. The deskew memory gates, observation flops, tree levels
+and delay rules of release 2.0 stay as they are.
+
+
+Figures
+~~~~~~~
+
+The derivative's final layout is run 59 of the run record North-south
+derivative, and its sign-off figures are those of the release run of
+release 2.1 in the README. At placement, each bank-to-reorder path group on
+``clk_core`` met timing with slack to spare, none worse than the block's
+same group by more than 0.2 ps (deskew read data +216.8 ps, read controls
++83.4 ps, lane status +97.4 ps), so the reorder stage stays where the RTL
+puts it. The hold cells take 5.23% of the cell area and ``clk_rx`` skew at
+SS is 33.7 ps, against 5.87% and 56.9 ps on the block. The price is hold
+slack: the derivative's repairs after the tree stage mend misses only once
+its hold cells come within 0.6% of a 5.4% budget, and its worst hold is
++2.4 ps at FF in the project's timer, against +8.5 ps on the block.
+
 Flow
 ----
 

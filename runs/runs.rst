@@ -371,6 +371,150 @@ cell and macro area. The commit is the one whose files made the run.
      - 19, 16 after repair
      - 0
      - 15,170
+   * - 43 derivative, first layout
+     - 5ed2c6c, before commit
+     - routed, ECO
+     - +64.8
+     - 0
+     - +3.9 (FF)
+     - 1 after repair
+     - 0
+     - 
+   * - 44 derivative, chains cut by y across the rows
+     - before 14e9b9f
+     - routed, ECO
+     - +62.3
+     - 0
+     - +7.2 (FF)
+     - 1
+     - 0
+     - 
+   * - 45 derivative, chains along the rows, route mends misses only
+     - before 14e9b9f
+     - routed, ECO
+     - +71.5
+     - 0
+     - +1.1 (FF)
+     - 3
+     - 0
+     - 
+   * - 46 derivative, run 45's tree, 5 ps in shift only
+     - before 14e9b9f
+     - routed, ECO
+     - +65.1
+     - 0
+     - +7.5 (FF)
+     - 3
+     - 0
+     - 
+   * - 47 derivative, make, store mouths as placed
+     - 5ed2c6c
+     - GDS
+     - +58.4
+     - 0
+     - +6.5 (FF)
+     - 5
+     - 0
+     - 
+   * - 48 block, record run
+     - 0316465
+     - whole sign-off with --record: SIGNOFF PASS, 28 passed
+     - +65.8; sign-off +76.0
+     - 0
+     - +8.5 (FF); sign-off +8.0
+     - 16
+     - 0
+     - 
+   * - 49 derivative, spare pitch 19 um
+     - before 14e9b9f
+     - clock tree, stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 50 derivative, spare search 14 um
+     - before 14e9b9f
+     - GDS
+     - +63.7
+     - 0
+     - +0.7 (FF)
+     - 
+     - 0
+     - 
+   * - 51 derivative, run 50's tree, misses only
+     - before 14e9b9f
+     - routed, ECO
+     - +51.3
+     - 0
+     - +1.7 (FF)
+     - 
+     - 0
+     - 
+   * - 52, 53 derivative, payload clock buffers a level higher
+     - before 14e9b9f
+     - routed, failed
+     - 
+     - 
+     - 
+     - 
+     - 16
+     - 
+   * - 54 derivative, roots trimmed after repair
+     - before 88f4f8c
+     - routed, failed at extraction
+     - 
+     - 
+     - 
+     - 
+     - 27
+     - 
+   * - 55 derivative, final layout
+     - 88f4f8c
+     - GDS
+     - +63.7
+     - 0
+     - +0.6 (FF); own timer +0.9
+     - 
+     - 0
+     - 
+   * - 56 derivative, record run on run 55
+     - 88f4f8c
+     - whole sign-off with --record: failed on hold, 22 client inputs at FF in the scan modes
+     - +63.7 (ECO)
+     - 0
+     - sign-off -5.1 (FF)
+     - 
+     - 0
+     - 
+   * - 57 derivative, client inputs padded in the ECO
+     - 1c41471
+     - GDS
+     - +63.7
+     - 0
+     - +2.4 (FF)
+     - 
+     - 0
+     - 
+   * - 58 derivative, record run on run 57
+     - 1c41471
+     - whole sign-off with --record: failed on hold, 5 synchronizer first stages at FF in the scan modes
+     - +63.7 (ECO)
+     - 0
+     - sign-off -3.2 (FF)
+     - 
+     - 0
+     - 
+   * - 59 derivative, first stages padded in the ECO
+     - 225d4f6
+     - GDS
+     - +63.7
+     - 0
+     - +2.4 (FF)
+     - 
+     - 0
+     - 
 
 Records of the runs that decided something:
 
@@ -396,6 +540,9 @@ Records of the runs that decided something:
   the revision ties, the 1.1 layout and its record (runs 26 to 29)
 * ``runs/12_metal_change.rst``: revision 0x02 as a metal-only change, its
   budget, routing, equivalence proof, record and release runs (runs 31 to 33)
+* ``runs/15_derivative.rst``: the north-south derivative, its floorplan,
+  first placement against the block's, the hold-cell runs and the final
+  layout (runs 43 to 59), and its record and release runs
 * ``runs/13_power.rst``: release 2.0, the memory gates on the clock trees,
   the power they recover, the global-routing overflow and the input-port
   buffers (runs 34 to 40), and the record and release runs (41 and 42)

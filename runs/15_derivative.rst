@@ -1,0 +1,261 @@
+North-south derivative
+======================
+
+The derivative ``gmp_mapper_ns`` is the block's RTL, bench, modes and
+constraints laid out in the block's frozen core turned on its side. This
+record covers its floorplan, its first placement against the block's, and the
+runs that brought its hold cells under the limit with margin (runs 43 to 59),
+and its record and release runs.
+
+Floorplan
+---------
+
+The refactored floorplan script reproduced release 2.0's floorplan database
+byte for byte with the block's settings (sha256 a1d84ddb…), and with them the
+placed DEF, the tree stage and the final DEF (356323f7…) and netlist
+(a4776572…). The derivative's settings then gave, from
+``build/gmp_mapper_ns/flow/reports/floorplan.rpt``::
+
+   die_um 121.500 x 180.360
+   core_um 117.180 x 176.040
+   start_utilization 0.6219
+   tiles_per_column 7
+   tile_channel_um 24.624
+   strip_cells_um2 388.2
+   band_um 51.936
+   least_band_um 43.320
+   core_side_um2 3591.9
+   band_room_um2 4581.1
+   slot_room_um2 618.0
+   band_density 0.7841
+   core_side_density 0.6909
+   arrangement band
+   bank_width_um 110.352
+   store_origin_um 34.344 133.824
+   register_file_um 2.160 126.264 17.712 174.960
+   strip_um 113.592 7.830 119.340 125.280
+
+The core side reads 0.691 in the band and the free slot, under the 0.70
+stop, and ``deskew_ctrl`` fills its strip at 0.575. ``make floorplan-stops``
+stops the floorplan on each of three bad settings while the level's own
+settings pass::
+
+   stops: band-short (set tiles_per_column 8)
+   floorplan: the band north of the bank is 35.14 um tall, under the 43.32 um that the payload store, its halos and mouths and the output strip take
+   stops: control-in-band (set deskew_ctrl_scope {})
+   floorplan: the core side takes 3980 um2 of cells in band and slot, a density of 0.77, above 0.70
+   stops: band-without-slot (set core_side_regions band)
+   floorplan: the core side takes 3592 um2 of cells in band, a density of 0.78, above 0.70
+
+The floorplan check read one channel without a soft blockage on the first
+placement: the mouth of the second store pair was drawn one store channel
+wide from its west memory, while its east memory, snapped to sit its pins
+between M5 tracks, stood a few nanometres farther east. The mouths now span
+each pair's channel as placed, and the check passes 17 of 17.
+
+First placement
+---------------
+
+The placer put the first reorder stage into the tile channels of the second
+and third columns' middle rows, where review finding N4 would have put it,
+and the packer into the east half of the band and the free slot. Global
+routing overflowed on 1 to 5 gcell edges after repair, none over the store
+or the band: the edges lie at the sides of the second and third columns'
+channels, where the reorder stage's wires leave them.
+
+``make bank-paths`` times each bank-to-reorder group on ``clk_core`` at SS
+on the placed database, with the placement's estimated wires, against the
+same group in the block's placed database. On the first placement (run 43)
+and on the placement of the final layout (run 57, ``make bank-paths
+LEVEL=gmp_mapper_ns``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Block
+     - Run 43
+     - Lost
+     - Final
+     - Lost
+   * - deskew read data to the reorder stage
+     - +148.0 ps
+     - +134.9 ps
+     - 13.1 ps
+     - +216.8 ps
+     - -68.8 ps (gained)
+   * - read controls, pops and issues to the lanes
+     - +83.6 ps
+     - +62.8 ps
+     - 20.8 ps
+     - +83.4 ps
+     - 0.2 ps
+   * - lane status to ``deskew_ctrl``
+     - +91.3 ps
+     - +83.5 ps
+     - 7.8 ps
+     - +97.4 ps
+     - -6.1 ps (gained)
+
+No group failed, so the fallback of N4 was not needed, and no pipeline stage
+was added.
+
+Hold cells and the trees
+------------------------
+
+The first tree run (run 43) read the two figures that are tightest on the
+block with room on both: the hold cells took 4.45% of the cell area at the
+tree stage, and the project's timing report on its database gave 32.1 ps of
+``clk_rx`` skew at SS (56.9 ps on the block). Routing then took the hold cells
+to 5.95%. The route stage's hold repair found no end under its 5 ps margin in
+capture and func (worst 6.1 ps at FF on the global routes), and padded 1,744
+ends that met it, up to 0.6% of the cell area in each mode, as the repair
+does whenever its margin is 0 or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Tree stage
+     - Final
+     - Worst hold, ECO, FF
+   * - 43
+     - first layout, chains cut in vertical strips
+     - 4.45%
+     - 5.95%
+     - +3.9 ps (own timer +6.9 ps)
+   * - 44
+     - chains cut by y, serpentine across the rows; route repair mends misses
+       only
+     - 5.27%
+     - 6.43%
+     - +7.2 ps
+   * - 45
+     - chains cut by y, serpentine along the rows; route repair mends misses
+       only
+     - 4.50%
+     - 4.45%
+     - +1.1 ps; the own timer read -2.5 ps at SS in shift and capture,
+       ``rst_core_n`` into the core reset synchronizer
+   * - 46
+     - run 45's tree, route repair keeps 5 ps in shift only
+     - 4.50%
+     - 5.14%
+     - +7.5 ps
+   * - 47
+     - every stage from make, the store's channel mouths as placed
+     - 4.24%
+     - 5.05%
+     - +6.5 ps; 59 whole spare clusters
+   * - 49
+     - spare pitch 19 um, 68 clusters
+     - 5.97%
+     - stopped
+     - 
+   * - 50
+     - spare search 14 um, 65 clusters
+     - 5.22%
+     - 6.00%
+     - +0.7 ps; clk_core at 394.3 ps
+   * - 51
+     - run 50's tree, route repair mends misses only
+     - 5.22%
+     - 5.47%
+     - +1.7 ps
+   * - 52, 53
+     - the payload memories' clock buffers one tree level higher
+     - 4.92%
+     - failed
+     - 16 router violations at the store, no extraction
+
+The hold cells at the tree stage moved between 4.2% and 6.0% with small
+changes of the placement, such as six more spare clusters, almost all of them
+added in the shift mode at FF, where the tree stage repairs every end: the
+deskew and payload memories' write pins and the scan links take two thirds.
+Run 49's tree stage ended with the ``clk_rx`` tree 40 ps slower before
+balancing and 2,358 ends short in shift, against 1,686 in run 45. The
+payload memories' buffers, hung one level higher in runs 52 and 53, left
+their write pins' padding as it was, since their write clock is the store's
+own gate output, and the buffers beside the store's pins broke routing there;
+that change was dropped.
+
+The flow now keeps a hold-cell budget for the derivative: the repairs after
+the tree stage pad ends that meet their margin only while the hold cells stay
+more than 0.6% under 5.4%, and otherwise mend misses only.
+
+Run 48 was the block's record run on its unchanged layout (SIGNOFF PASS
+``gmp_mapper``, 28 checks, every own part passed, ``runs/signoff.csv``
+unchanged).
+
+The final layout
+----------------
+
+A sign-off trial on run 46's layout passed every check but ``electrical``:
+a repair inverter in the east strip drove four register-file pins 105 um
+west at 368 ps of slew at SS, against 320 ps. Run 50 routed with
+``clk_core`` at 394.3 ps at its port registers, past the 390 ps limit,
+after the tree stage's repairs had taken it from 379.8 to 388.2 ps, and the
+ECO found no size of its root buffers that trimmed it back. The derivative's
+flow therefore trims each root again after the tree stage's repairs, repairs
+slew on the extracted wires in the ECO, and keeps the hold-cell budget. Run 54
+added the retrim and ended with 27 router violations beside the first store
+pair's east memory; the route stage now routes again, with their wires taken
+out, the nets that the router left in violation, which cleared all of them in
+one round (9 nets, 10 s).
+
+Run 55, built by make at 88f4f8c, gave from its stage logs and the
+project's timing report on its final database::
+
+   cts: retrimmed clk_core mean insertion SS 384.3 ps, FF 235.0 ps, port registers SS 385.2 ps
+   hold: cells at 5.22% of the cell area, within 0.6% of the 5.4% budget, repair of misses only
+   route: round 1, 9 nets in violation routed again
+   eco: 3 of 6 scenes miss after routing
+   PASS hold slack shift FF 0.9 ps, limit at least 0 ps
+   PASS clock skew func clk_rx SS 33.7 ps, limit at most 60 ps
+   PASS clock skew shift all trees SS 57.1 ps, limit at most 60 ps
+   PASS insertion delay clk_core port registers SS 387.7 ps, limit 370 to 390 ps
+   PASS hold-buffer area share 5.20 %, limit at most 6 %
+
+The hold cells end at 5.20% against 6%, and ``clk_rx`` skew at 33.7 ps
+against 60 ps, both with margin. What the margin on the hold cells cost is
+hold slack: the worst hold is +0.9 ps at FF in the scan modes in the
+project's timer, against +8.5 ps on the block, and the skew over the three
+trees in the scan modes is 57.1 ps against 60 ps.
+
+Its record run (run 56) failed sign-off on hold alone, at FF in shift and
+capture, on 22 client inputs::
+
+   fail hold/shift/FF: -0.005104 ns (at least 0), rx_data[64] to u_rx_demux.stream_data[76]$_DFF_P_/D; 22 of 27519 endpoints miss, by 0.0349 ns in all
+
+The project's timer read the same path at +0.9 ps: the sign-off command's
+port timing reads the client inputs about 6 ps worse than the flow. The
+derivative's ECO now puts a buffer, named as a hold cell, in front of each
+register whose client input holds under 8 ps at FF in shift. Run 57, the
+final layout (make at 1c41471), padded 57 of them::
+
+   eco: 57 client inputs under 8.0 ps of hold at FF padded
+   eco: func FF setup 208.6 ps tns 0.0 hold 2.4 ps tns 0.0
+   eco: shift FF setup 2043.7 ps tns 0.0 hold 2.4 ps tns 0.0
+
+and held 5.22% of its cell area in hold cells. Its record run (run 58)
+failed on hold alone again, on 5 endpoints::
+
+   fail hold/shift/FF: -0.003165 ns (at least 0), u_reg_file.u_am_interval_sender.data[2]$_DFFE_PP_/QN to u_am_interval_receiver.u_data_sync.first_stage[2]$_SDFF_PP0_/D; 5 of 27519 endpoints miss, by 0.007008 ns in all
+
+In the scan modes one scan clock drives all three trees, so a crossing is
+timed from one tree to another, and the sign-off command read this one 9 ps
+worse than the project's timer (+5.8 ps). The ECO now also pads each
+synchronizer first stage whose hold at FF in shift is under the floor plus
+4 ps. Run 59, the final layout (make at 225d4f6, which changed the ECO only),
+padded 57 client inputs and 10 first stages, and holds 5.23% of its cell
+area in hold cells, with the worst hold at +2.4 ps at FF in the project's
+timer. Its record run is run 60.
+
+The hand-off's model check failed on runs 55, 57 and 59 alike: the SS model puts the hold
+arc of ``reg_addr[15]`` at 208.6 ps against 191.0 ps in flat timing, 17.6 ps
+pessimistic where 15 ps is allowed (the block's same arc is 0.3 ps off). The
+flat path is the register file's address decode into ``align_lost`` and
+``count[4][0]``, with 368 ps of early clock at the capture. The gap is close
+to the 5% OCV derate on that clock path, but it was not traced further, and
+no fix was tried. A pessimistic hold arc costs the top level margin only.
