@@ -1516,7 +1516,10 @@ puts it. The hold cells take 5.23% of the cell area and ``clk_rx`` skew at
 SS is 33.7 ps, against 5.87% and 56.9 ps on the block. The price is hold
 slack: the derivative's repairs after the tree stage mend misses only once
 its hold cells come within 0.6% of a 5.4% budget, and its worst hold is
-+2.4 ps at FF in the project's timer, against +8.5 ps on the block.
++2.4 ps at FF in the project's timer, against +8.5 ps on the block. The
+sign-off command reads +0.03 ps, on ``rx_data[2]`` into ``u_rx_demux`` at FF
+in the scan modes, and +1.2 ps in ``func``. Its record run (run 60) read
+164.98 mW, setup +66.0 ps and an IR drop of 1.98% on VDD and 1.70% on VSS.
 
 Flow
 ----

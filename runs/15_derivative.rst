@@ -259,3 +259,38 @@ flat path is the register file's address decode into ``align_lost`` and
 ``count[4][0]``, with 368 ps of early clock at the capture. The gap is close
 to the 5% OCV derate on that clock path, but it was not traced further, and
 no fix was tried. A pessimistic hold arc costs the top level margin only.
+
+Record and release
+------------------
+
+Run 60, ``make signoff LEVEL=gmp_mapper_ns SIGNOFF_FLAGS=--record`` on the
+layout of run 59, ended::
+
+   SIGNOFF PASS gmp_mapper_ns: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   hold/shift/FF 2.7e-05 ns (at least 0), rx_data[2] to u_rx_demux.stream_data[16]$_DFF_P_/D
+   hold/func/FF 0.001151 ns (at least 0), lane[14].u_lane.marker_number[0]$_DFF_P_/QN to lane[14].u_lane.lane_number[0]$_DFFE_PP_/D
+   drop/VDD 1.9823 % (at most 3), 13.9 mV at lane[9].u_deskew.u_ram.u_high (41.984, 49.728)
+   signoff: handoff failed
+
+with 164.98 mW, setup +66.0 ps and 66,884 routed cells, and wrote the
+derivative's 17 rows of ``runs/signoff.csv`` (d87cb60). Every own part passed
+but the hand-off, whose model check failed on ``reg_addr[15]`` as above.
+Every hold figure of the derivative passes, but the worst by 0.03 ps: the
+ECO's 8 ps floor in the project's timer left ``rx_data[2]`` unpadded, and
+the sign-off command reads it about 6 ps worse.
+
+Run 61, the release run of release 2.1, was ``make release`` in a fresh
+clone of d87cb60 with an empty ``build/`` and home folder. It built both
+levels side by side and signed them off under the release bars, each with
+six jobs, in 78 minutes::
+
+   gmp_mapper: SIGNOFF PASS gmp_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   gmp_mapper: signoff: every part passed
+   gmp_mapper_ns: SIGNOFF PASS gmp_mapper_ns: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   gmp_mapper_ns: signoff: handoff failed
+
+The block's synthesized netlist, final DEF and final netlist were
+byte-identical to release 2.0's, and its GDS equal to release 2.0's on all
+46 layers by ``scripts/gds_xor.py``. The derivative's final DEF and netlist
+were byte-identical to run 59's, and both levels' figures equal their
+records.

@@ -5,7 +5,7 @@ Each row is one run of the flow at full size. Slack is at SS with 5% OCV and
 the clock uncertainty, setup on ``clk_core`` unless a note says otherwise,
 hold on ideal clocks before the clock tree and at FF after it. From run 7 on,
 slack is the ECO stage's, on extracted wires, and DRC is the count of router
-violations; sign-off runs 9, 12, 14, 16, 18, 24, 25, 29, 30, 32, 33, 39, 41 and 42 are in the records. Area is the placed standard
+violations; sign-off runs 9, 12, 14, 16, 18, 24, 25, 29, 30, 32, 33, 39, 41, 42, 48, 56, 58, 60 and 61 are in the records. Area is the placed standard
 cell and macro area. The commit is the one whose files made the run.
 
 .. list-table::
@@ -513,6 +513,24 @@ cell and macro area. The commit is the one whose files made the run.
      - 0
      - +2.4 (FF)
      - 
+     - 0
+     - 
+   * - 60 derivative, record run
+     - 225d4f6
+     - whole sign-off with --record: SIGNOFF PASS, 28 passed; hand-off's model check failed
+     - +64.9; sign-off +66.0
+     - 0
+     - +2.4 (FF); sign-off +0.03
+     - 6, 3 after repair
+     - 0
+     - 
+   * - 61 release 2.1, fresh clone, release bars, both levels
+     - d87cb60
+     - GDS of both, whole sign-off of both with --release, hand-off: SIGNOFF PASS for both, 29 passed each; the derivative's hand-off failed
+     - block +65.8, sign-off +76.0; derivative +64.9, sign-off +66.0
+     - 0
+     - block +8.5 (FF), sign-off +8.0; derivative +2.4, sign-off +0.03
+     - block 19, derivative 6
      - 0
      - 
 
