@@ -381,7 +381,7 @@ cell and macro area. The commit is the one whose files made the run.
      - 0
      - 
    * - 44 derivative, chains cut by y across the rows
-     - before 14e9b9f
+     - before 501e54b
      - routed, ECO
      - +62.3
      - 0
@@ -390,7 +390,7 @@ cell and macro area. The commit is the one whose files made the run.
      - 0
      - 
    * - 45 derivative, chains along the rows, route mends misses only
-     - before 14e9b9f
+     - before 501e54b
      - routed, ECO
      - +71.5
      - 0
@@ -399,7 +399,7 @@ cell and macro area. The commit is the one whose files made the run.
      - 0
      - 
    * - 46 derivative, run 45's tree, 5 ps in shift only
-     - before 14e9b9f
+     - before 501e54b
      - routed, ECO
      - +65.1
      - 0
@@ -426,7 +426,7 @@ cell and macro area. The commit is the one whose files made the run.
      - 0
      - 
    * - 49 derivative, spare pitch 19 um
-     - before 14e9b9f
+     - before 501e54b
      - clock tree, stopped
      - 
      - 
@@ -435,7 +435,7 @@ cell and macro area. The commit is the one whose files made the run.
      - 
      - 
    * - 50 derivative, spare search 14 um
-     - before 14e9b9f
+     - before 501e54b
      - GDS
      - +63.7
      - 0
@@ -444,7 +444,7 @@ cell and macro area. The commit is the one whose files made the run.
      - 0
      - 
    * - 51 derivative, run 50's tree, misses only
-     - before 14e9b9f
+     - before 501e54b
      - routed, ECO
      - +51.3
      - 0
@@ -453,7 +453,7 @@ cell and macro area. The commit is the one whose files made the run.
      - 0
      - 
    * - 52, 53 derivative, payload clock buffers a level higher
-     - before 14e9b9f
+     - before 501e54b
      - routed, failed
      - 
      - 
