@@ -9,6 +9,10 @@ LAYOUT := laypnr -exit
 # Commands of the layout tool's own, which the stage scripts call through layout_hook
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 
+# Commands of the layout tool's own in the hand-off sessions, kept apart from the stage hooks so that the
+# layout stages' input hashes stay as they were
+HANDOFF_HOOKS := tools/handoff_hooks.tcl
+
 # Versions, which enter each stage's input hash
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1)
 
