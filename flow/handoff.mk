@@ -56,8 +56,9 @@ $(HANDOFF_LEF) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_MODEL_SDC) &: $(FINAL_DB
 
 # Timing model at one corner, in a session that has only that corner's libraries
 $(HANDOFF_DIR)/gmp_mapper_%.lib: $(HANDOFF_DIR)/gmp_mapper_%.spef $(HANDOFF_MODEL_SDC) flow/handoff_model.tcl \
-  flow/handoff_libraries.tcl
-	$(call handoff_step,model_$*,$(HANDOFF_ENV) HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_model.tcl)
+  flow/handoff_libraries.tcl $(HANDOFF_HOOKS)
+	$(call handoff_step,model_$*,$(HANDOFF_ENV) HANDOFF_HOOKS=$(HANDOFF_HOOKS) HANDOFF_CORNER=$* $(LAYOUT) \
+	  flow/handoff_model.tcl)
 
 # Read the GDS and the abstract back in KLayout
 $(HANDOFF_WORK)/layout_readback.ok: $(HANDOFF_GDS) $(HANDOFF_LEF) $(FINAL_DEF) flow/handoff_read_layout.py

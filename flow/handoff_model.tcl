@@ -16,6 +16,16 @@ foreach file [dict get $corner_libraries $corner] {
 read_db $::env(STAGE_INPUT)
 puts "handoff: $corner model from $::env(STAGE_INPUT)"
 
+# Delay rules of flat timing at sign-off, where the layout tool has its own (hand-off hooks, see the tools'
+# README); without a hook the session keeps the tool's defaults
+if {[info exists ::env(HANDOFF_HOOKS)] && $::env(HANDOFF_HOOKS) ne ""} {
+    source $::env(HANDOFF_HOOKS)
+}
+if {[info procs ::hook_model_delays] ne ""} {
+    hook_model_delays
+    puts "handoff: delay rules of the model set by the hand-off hook"
+}
+
 # Time the routed wires under the functional constraints without port drivers
 read_sdc $out/work/gmp_mapper_func_model.sdc
 read_spef $out/gmp_mapper_$corner.spef
