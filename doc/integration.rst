@@ -132,6 +132,16 @@ derate, and their clock-to-output and insertion values do not, so derate the
 models' cell delays at the top as you do your own, and add no check derate on
 them.
 
+The models follow the delay rules of flat timing at sign-off, which times the
+inputs of a gate that carry one signal one at a time. Where two inputs of one
+gate share a net, the timer of the layout flow counts them as switching
+together, which makes such a gate faster on its early paths, and the layout's
+hold repair counts that faster figure. The models do not: on the derivative's
+``reg_addr[15]`` that timer reads the SS hold arc 17.6 ps higher than the
+model and flat sign-off timing do (run record North-south derivative, section
+Timing model). If your top's timer counts inputs that switch together, give
+the ``reg_`` inputs that much more hold margin than the model asks for.
+
 Resets
 ------
 
@@ -310,6 +320,5 @@ registers of its final layout (run 59, from the project's timing report):
 
 ``clk_rx`` arrives about 20 ps later than ``clk_core`` at TT and FF in the
 derivative, against within 6 ps in the block, so a chip that hosts both must
-take each level's own table. Its timing model at SS is up to 17.6 ps
-pessimistic on the hold arc of ``reg_addr[15]`` (the block's, 0.3 ps), which
-costs your management bus hold margin only.
+take each level's own table. Its timing models agree with flat timing within
+1 ps on every arc at SS, TT and FF, as the block's do.

@@ -677,7 +677,11 @@ block at each corner. An arc of the model may be optimistic by at most 2 ps or
 at the top and 2 ps is a quarter of the hold uncertainty. It may be
 pessimistic by at most 15 ps or 5%, which costs margin only and covers the
 difference between the layout tool's timer and the sign-off timer (15.3 ps on
-one ``reg_addr`` setup arc). The clock insertion of the model must agree
+one ``reg_addr`` setup arc). That difference came from the layout tool
+timing two inputs of a gate that carry one signal as switching together, which
+the sign-off timer does not; since release 2.1 the models are written with it
+off, and their arcs agree with flat timing within 1 ps (run record North-south
+derivative, section Timing model). The clock insertion of the model must agree
 within 2 ps or 1% either way, because the top's tree is balanced to it. The
 check compares ``pay_req`` setup and hold, the clock-to-output of the framer
 outputs, some ``rx_data`` and ``reg_*`` ports and the insertion of each clock.

@@ -259,6 +259,7 @@ flat path is the register file's address decode into ``align_lost`` and
 ``count[4][0]``, with 368 ps of early clock at the capture. The gap is close
 to the 5% OCV derate on that clock path, but it was not traced further, and
 no fix was tried. A pessimistic hold arc costs the top level margin only.
+The section Timing model below traces it and closes it (run 62).
 
 Record and release
 ------------------
@@ -294,3 +295,61 @@ byte-identical to release 2.0's, and its GDS equal to release 2.0's on all
 46 layers by ``scripts/gds_xor.py``. The derivative's final DEF and netlist
 were byte-identical to run 59's, and both levels' figures equal their
 records.
+
+Timing model
+------------
+
+Run 62 traced the model's hold arc of ``reg_addr[15]`` on the layout of
+run 59 (final DEF and netlist byte-identical to the release run's). The path
+that sets it at SS is the same in the layout tool, which writes the model,
+and in OpenSTA, which times the flat side of the check: the register file's
+address decode into ``u_reg_file.count[3][0]``, with the same clock arrival
+(367.9 ps in OpenSTA, 367.8 ps in the layout tool) and hold time (+7.4 ps).
+The data arrival is not: 166.6 ps
+in the layout tool against 184.3 ps in OpenSTA. The whole difference lies in
+one cell, ``u_reg_file._3853_`` (``AO332x1``), whose inputs ``A2`` and ``A3``
+are on one net. The layout tool times inputs that carry one signal as
+switching together, and took 18.7 ps off that gate's falling delay for it
+(21.9 ps on the ``A2`` arc, where OpenSTA gives 39.6 ps). OpenSTA, like flat
+timing at sign-off, times the inputs one at a time. A smaller early data
+arrival gives a larger hold requirement, so the model came out 17.6 ps
+pessimistic. It was not the derate: both timers apply the same 5%.
+
+The hand-off now writes each model with the layout tool's joint-input
+timing turned off, through a hook in the tools folder (b334521, 89befdb).
+The layout stages keep the default, so their hold repair still counts the
+faster figure. ``make handoff`` at 89befdb on both levels' final databases
+then gave::
+
+   gmp_mapper_ns: PASS SS hold reg_addr[15]: model 190.9 ps, flat 191.0 ps, difference -0.1 ps, optimistic (allowed 2.0)
+   gmp_mapper_ns: check: 0 arcs outside the tolerance or missing
+   gmp_mapper:    check: SS setup: worst difference +0.2 ps at reg_addr[15]
+   gmp_mapper:    check: 0 arcs outside the tolerance or missing
+
+On both levels every arc at SS, TT and FF now agrees with flat timing within
+0.9 ps. The block's ``reg_`` setup arcs had been up to 11.2 ps pessimistic at
+SS for the same reason, still inside the tolerance. The block's final DEF,
+final netlist and synthesized netlist, rebuilt in the same run, were
+byte-identical to release 2.0's (356323f7…, a4776572…, ee04e1b2…).
+
+The model now follows sign-off's delay rules, not the faster figure. A top
+whose own timer counts the two inputs as switching together would read the
+hold of ``reg_addr[15]`` up to about 18 ps above the model's at SS. The
+integration notes say so.
+
+Run 63, the release run of release 2.1 at 89befdb, was ``make release`` in a
+fresh clone with an empty ``build/`` and home folder, the locked limits and
+bench beside it, with six jobs for each level's sign-off, and ended with exit
+status 0 after 63 minutes::
+
+   gmp_mapper: SIGNOFF PASS gmp_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   gmp_mapper: signoff: every part passed
+   gmp_mapper_ns: SIGNOFF PASS gmp_mapper_ns: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   gmp_mapper_ns: signoff: every part passed
+   gmp_mapper_ns: check: 0 arcs outside the tolerance or missing
+
+Both levels' synthesized netlist, final DEFs and final netlists were
+byte-identical to run 61's (the block's to release 2.0's), and their figures
+equal their records. The derivative's hold report from this run is
+``doc/hold_report_gmp_mapper_ns.rst``.
+

@@ -5,7 +5,7 @@ Each row is one run of the flow at full size. Slack is at SS with 5% OCV and
 the clock uncertainty, setup on ``clk_core`` unless a note says otherwise,
 hold on ideal clocks before the clock tree and at FF after it. From run 7 on,
 slack is the ECO stage's, on extracted wires, and DRC is the count of router
-violations; sign-off runs 9, 12, 14, 16, 18, 24, 25, 29, 30, 32, 33, 39, 41, 42, 48, 56, 58, 60 and 61 are in the records. Area is the placed standard
+violations; sign-off runs 9, 12, 14, 16, 18, 24, 25, 29, 30, 32, 33, 39, 41, 42, 48, 56, 58, 60, 61 and 63 are in the records. Area is the placed standard
 cell and macro area. The commit is the one whose files made the run.
 
 .. list-table::
@@ -560,10 +560,29 @@ Records of the runs that decided something:
   budget, routing, equivalence proof, record and release runs (runs 31 to 33)
 * ``runs/15_derivative.rst``: the north-south derivative, its floorplan,
   first placement against the block's, the hold-cell runs and the final
-  layout (runs 43 to 59), and its record and release runs
+  layout (runs 43 to 59), its record and release runs, and the timing
+  model's joint-input gap (run 62)
 * ``runs/13_power.rst``: release 2.0, the memory gates on the clock trees,
   the power they recover, the global-routing overflow and the input-port
   buffers (runs 34 to 40), and the record and release runs (41 and 42)
 * ``runs/14_tight_figures.rst``: the ``clk_rx`` sinks that set the skew of
   release 2.0 and the endpoints that its hold cells pad, read on the final
   database of run 42
+   * - 62 both levels, timing models with joint-input timing off
+     - 89befdb
+     - hand-off of both levels on the layouts of runs 42 and 59: every model arc within 1 ps of flat timing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 63 release 2.1, fresh clone, release bars, both levels
+     - 89befdb
+     - GDS of both, whole sign-off of both with --release, hand-off: SIGNOFF PASS for both, 29 passed each; every own part of both passed
+     - block +65.8, sign-off +76.0; derivative +64.9, sign-off +66.0
+     - 0
+     - block +8.5 (FF), sign-off +8.0; derivative +2.4, sign-off +0.03
+     - block 19, derivative 6
+     - 0
+     - 
