@@ -99,39 +99,54 @@ if {$eco_repair_slew} {
     incr changed
 }
 
-# Pad each client input, and each synchronizer's first stage, whose hold at FF in the scan modes stands under
-# the level's floor, with a buffer in front of its register. The sign-off command read these paths worse than
-# the flow on the derivative: rx_data[64] into u_rx_demux by 6 ps (+0.9 ps here, -5.1 ps there), and the
-# register file's interval data into its clk_core synchronizer, across two trees that one scan clock drives,
-# by 9 ps (+5.8 ps here, -3.2 ps there). The first stages get the floor and the extra margin of the settings.
+# Pad each end of an input port's path, and each synchronizer's first stage, whose hold at FF in any mode
+# stands under the level's floor, with a buffer in front of its register; a second round pads the ends that the
+# first left under it. The sign-off command reads these paths worse than the flow on the derivative, since it
+# counts the ports' budgets from its own mean clock arrival at each corner: rx_data[64] into u_rx_demux by 6 ps
+# (+0.9 ps here, -5.1 ps there), rx_data[2] by 6 ps (+6.1 ps, +0.03 ps), and the register file's interval data
+# into its clk_core synchronizer, across two trees that one scan clock drives, by 9 ps (+5.8 ps here, -3.2 ps
+# there). The first stages get the floor and the extra margin of the settings.
 if {$eco_port_hold_floor ne ""} {
     if {!$changed} {
         remove_fillers
         global_route -start_incremental
     }
     set ends {}
-    foreach path [find_timing_paths -path_delay min -from [get_ports rx_data*] -scenes shift_FF -group_path_count 1000 \
-            -endpoint_path_count 1 -slack_max $eco_port_hold_floor] {
-        lappend ends [get_full_name [get_property $path endpoint]]
-    }
-    set inputs [llength $ends]
-    foreach path [find_timing_paths -path_delay min -to [get_pins -quiet *first_stage*/D] -scenes shift_FF \
-            -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$eco_port_hold_floor + $eco_crossing_hold_extra}]] {
-        set name [get_full_name [get_property $path endpoint]]
-        if {$name ni $ends} {
-            lappend ends $name
-        }
-    }
     set padded 0
-    foreach pin_name $ends {
-        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-        lassign [$inst getLocation] x y
-        insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $eco_port_hold_buffer \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name hold_port_$padded -net_name hold_port_net_$padded
-        incr padded
+    foreach round {1 2} {
+        set round_ends {}
+        foreach mode {shift capture func} {
+            foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -scenes ${mode}_FF \
+                    -group_path_count 5000 -endpoint_path_count 1 -slack_max $eco_port_hold_floor] {
+                set name [get_full_name [get_property $path endpoint]]
+                if {[string first / $name] >= 0 && $name ni $round_ends} {
+                    lappend round_ends $name
+                }
+            }
+        }
+        set inputs [llength $round_ends]
+        foreach mode {shift capture} {
+            foreach path [find_timing_paths -path_delay min -to [get_pins -quiet *first_stage*/D] -scenes ${mode}_FF \
+                    -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max [expr {$eco_port_hold_floor + $eco_crossing_hold_extra}]] {
+                set name [get_full_name [get_property $path endpoint]]
+                if {$name ni $round_ends} {
+                    lappend round_ends $name
+                }
+            }
+        }
+        foreach pin_name $round_ends {
+            set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+            lassign [$inst getLocation] x y
+            insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $eco_port_hold_buffer \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name hold_port_$padded -net_name hold_port_net_$padded
+            incr padded
+        }
+        lappend ends {*}$round_ends
+        puts "eco: round $round, $inputs ends of input ports and [expr {[llength $round_ends] - $inputs}] synchronizer\
+            first stages padded for hold at FF"
     }
-    puts "eco: $inputs client inputs and [expr {$padded - $inputs}] synchronizer first stages padded for hold at FF"
     incr changed
 }
 
@@ -189,6 +204,49 @@ foreach port {clk_core clk_rx clk_reg} {
         trim_size $best_inst $pins $target_insertion func_SS [list $best_size] {}
         puts "eco: $port root [$best_inst getName] $before to $best_size, mean [format %.1f [mean_arrival $pins func_SS]] ps at SS"
     }
+}
+
+# Pad every register or memory pin whose hold at FF stands under the level's floor in any mode, and that has
+# room for the buffer's delay in setup at SS, with a buffer in front of it, whatever the hold-cell budget. The
+# sign-off command reads hold between registers about 1.3 ps worse than the flow on the derivative, and flat
+# timing at a top can read hold inside a block some 4 to 6 ps worse than the block alone; the floor keeps that
+# margin where the budget left ends within a few ps of zero. A hold repair with the floor as its margin was
+# tried first, and took the derivative's hold cells to 6.84% of the cell area, over the 6% allowed.
+if {$eco_hold_floor ne ""} {
+    if {!$changed} {
+        remove_fillers
+        global_route -start_incremental
+    }
+    set floor_ends {}
+    set floor_skipped 0
+    foreach mode {shift capture func} {
+        foreach path [find_timing_paths -path_delay min -scenes ${mode}_FF -group_path_count 5000 -endpoint_path_count 1 \
+                -slack_max $eco_hold_floor] {
+            set pin [get_property $path endpoint]
+            set name [get_full_name $pin]
+            if {[string first / $name] < 0 || $name in $floor_ends || ([info exists ends] && $name in $ends)} {
+                continue
+            }
+            set setup [lindex [find_timing_paths -path_delay max -to $pin -scenes func_SS -endpoint_path_count 1] 0]
+            if {$setup ne "" && [get_property $setup slack] < $eco_hold_floor_setup_room} {
+                incr floor_skipped
+                continue
+            }
+            lappend floor_ends $name
+        }
+    }
+    set padded 0
+    foreach pin_name $floor_ends {
+        set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        lassign [$inst getLocation] x y
+        insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $eco_port_hold_buffer \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name hold_floor_$padded -net_name hold_floor_net_$padded
+        incr padded
+    }
+    puts "eco: $padded ends under a hold floor of $eco_hold_floor ps at FF padded, $floor_skipped left for want of setup room;\
+        hold cells at [format %.2f [hold_share]]% of the cell area"
+    incr changed
 }
 
 # Repair the scenes that miss: setup in the functional mode, then hold in each mode, with the fillers out of the

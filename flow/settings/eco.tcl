@@ -18,3 +18,6 @@ set eco_port_hold_buffer BUFx2_ASAP7_75t_R
 
 # Hold margin above that floor for a synchronizer's first stage, whose data comes from another tree
 set eco_crossing_hold_extra 4.0
+
+# Setup slack at SS, in ps, that an end needs before the ECO pads it up to a level's hold floor
+set eco_hold_floor_setup_room 40.0

@@ -78,5 +78,8 @@ set retrim_roots 0
 # Repair slew and load again in the ECO, on the extracted wires
 set eco_repair_slew 0
 
-# Hold at FF in the scan modes, in ps, under which the ECO pads a client input: empty for none
+# Hold at FF in any mode, in ps, under which the ECO pads the end of an input port's path: empty for none
 set eco_port_hold_floor {}
+
+# Hold in ps that the ECO raises every end to, in each mode: empty for none
+set eco_hold_floor {}

@@ -74,5 +74,11 @@ set retrim_roots 1
 # Repair slew and load again in the ECO, on the extracted wires
 set eco_repair_slew 1
 
-# Hold at FF in the scan modes, in ps, under which the ECO pads a client input: empty for none
-set eco_port_hold_floor 8.0
+# Hold at FF in any mode, in ps, under which the ECO pads the end of an input port's path: empty for none. The
+# sign-off command reads these paths about 6 ps worse than the flow (rx_data[2]: +6.1 ps here, +0.03 ps there
+# on the layout of release 2.1's run 63), so 14 ps here leaves about 8 there.
+set eco_port_hold_floor 14.0
+
+# Hold in ps that the ECO raises every end to, in each mode: empty for none. On the layout of run 63, 17 ends
+# stood under 6 ps at FF in each mode (worst +2.4 ps here, +1.2 ps at sign-off).
+set eco_hold_floor 6.0
