@@ -353,3 +353,59 @@ byte-identical to run 61's (the block's to release 2.0's), and their figures
 equal their records. The derivative's hold report from this run is
 ``doc/hold_report_gmp_mapper_ns.rst``.
 
+Hold margin
+-----------
+
+Release 2.1 at 89befdb left the derivative's hold thin: +0.03 ps at sign-off
+on ``rx_data[2]`` in the scan modes and +1.2 ps in ``func`` between registers,
+with the hold cells at 5.23% of the cell area. The sign-off command's notes on
+closing report hold inside a block 4 to 6 ps worse in flat timing at a top
+than alone. On the final database of run 63, the project's timer found 17 ends
+under 6 ps at FF in each mode, and 48 ends of client inputs under 12 ps in
+shift. The sign-off command reads the input ports' paths about 6 ps worse
+than the flow (``rx_data[2]``: +6.1 ps in the flow, +0.03 ps at sign-off),
+since it counts the ports' budgets from its own mean clock arrival at each
+corner. Three ECO runs on the derivative, each from floorplan to GDS in a
+scratch clone with its own build folder, tried to raise the margin; the block
+takes none of the new settings.
+
+* Run 64: the client inputs' floor raised from 8 to 14 ps (97 client
+  inputs and 32 first stages padded), and a hold repair in each mode with a
+  6 ps margin. The repair added 157.5 um² and took the hold cells to 6.84%,
+  over the 6% allowed. Rejected at the ECO.
+* Run 65: in place of the repair, a buffer in front of each end under 6 ps
+  at FF in any mode that has 40 ps of setup room at SS: 28 ends, hold cells
+  5.35%, hold +6.0 ps at FF in every mode in the project's timer. The sign-off
+  command's timing checks (``--only timing``) read func +5.2 ps, but the
+  scan modes +1.7 ps (``scan_in[3]`` into a scan input) and +0.2 ps
+  (``scan_en`` into a scan enable): the port floor covered only the client
+  inputs.
+* Run 66 (bfbfcf4): the port floor covers every input port's path at FF in
+  every mode, in two rounds (107 ends and 32 first stages, then 6 ends),
+  and the internal floor padded 26 ends. Hold cells 5.36% by the ECO's count;
+  the project's timer reads +6.0 ps at FF and setup +63.2 ps at SS. The
+  sign-off command's timing checks passed, 8 of 8 groups::
+
+     figures: period_ns=0.709 setup_slack_ns=0.066156 hold_slack_ns=0.004782 ...
+     hold/func/FF 0.005223 ns (at least 0), u_rx_demux.stream_data[89]$_DFF_P_/QN to lane[3].u_lane.raw_block[44]$_DFFE_PP_/SI
+     hold/shift/FF 0.004782 ns (at least 0), rx_data[41] to u_rx_demux.stream_data[48]$_DFF_P_/D
+
+  The block, rebuilt from floorplan in the same clone with the changed
+  scripts, gave its final DEF and netlist byte for byte (356323f7…,
+  a4776572…).
+
+The derivative's hold at sign-off thus went from +0.03 ps to +4.8 ps, at the
+low end of the 4 to 6 ps that a top's flat timing may take.
+
+Run 67, ``make signoff LEVEL=gmp_mapper_ns SIGNOFF_FLAGS=--record`` on the
+layout of run 66 (bfbfcf4), ended::
+
+   figures: ... cell_area_um2=9859.4 wire_length_um=4.8333e+05 power_mw=165 period_ns=0.709 setup_slack_ns=0.066156 hold_slack_ns=0.004782 ...
+   SIGNOFF PASS gmp_mapper_ns: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: every part passed
+
+and renewed the derivative's rows of ``runs/signoff.csv``: power 164.996 mW
+(164.983 before), setup +66.2 ps, hold +4.8 ps. The project's timing report
+reads hold at +18.3, +10.0 and +6.0 ps at SS, TT and FF in every mode, and
+hold cells at 5.29% of the standard-cell area.
+

@@ -5,7 +5,7 @@ Each row is one run of the flow at full size. Slack is at SS with 5% OCV and
 the clock uncertainty, setup on ``clk_core`` unless a note says otherwise,
 hold on ideal clocks before the clock tree and at FF after it. From run 7 on,
 slack is the ECO stage's, on extracted wires, and DRC is the count of router
-violations; sign-off runs 9, 12, 14, 16, 18, 24, 25, 29, 30, 32, 33, 39, 41, 42, 48, 56, 58, 60, 61 and 63 are in the records. Area is the placed standard
+violations; sign-off runs 9, 12, 14, 16, 18, 24, 25, 29, 30, 32, 33, 39, 41, 42, 48, 56, 58, 60, 61, 63 and 67 are in the records. Area is the placed standard
 cell and macro area. The commit is the one whose files made the run.
 
 .. list-table::
@@ -586,3 +586,40 @@ Records of the runs that decided something:
      - block 19, derivative 6
      - 0
      - 
+   * - 64 derivative, client floor 14 ps and a 6 ps hold repair in the ECO
+     - bfbfcf4's parent with trial settings
+     - GDS; hold cells 6.84%, rejected
+     - +63.7
+     - 0
+     - +6.4 (FF)
+     - 
+     - 
+     - 
+   * - 65 derivative, ends under 6 ps padded one by one
+     - bfbfcf4's parent with trial settings
+     - GDS, sign-off timing checks: hold +0.2 ps on scan_en
+     - +63.1; sign-off +66.2
+     - 0
+     - +6.0 (FF); sign-off +0.2
+     - 
+     - 
+     - 
+   * - 66 derivative, every input port's floor, two rounds
+     - bfbfcf4
+     - GDS, sign-off timing checks
+     - +63.2; sign-off +66.2
+     - 0
+     - +6.0 (FF); sign-off +4.8
+     - 
+     - 
+     - 
+   * - 67 derivative, record run
+     - bfbfcf4
+     - whole sign-off with --record: SIGNOFF PASS, 28 passed; every own part passed
+     - +64.3; sign-off +66.2
+     - 0
+     - +6.0 (FF); sign-off +4.8
+     - 
+     - 0
+     - 
+
