@@ -292,7 +292,7 @@ LEVEL=gmp_mapper_ns`` builds the same set of views as the block's into
 signoff LEVEL=gmp_mapper_ns`` includes it.
 
 Its trees are built to the same 380 ps at SS. The means at the port
-registers of its final layout (run 59, from the project's timing report):
+registers of its final layout (run 66, from the project's timing report):
 
 .. list-table::
    :header-rows: 1
@@ -311,14 +311,18 @@ registers of its final layout (run 59, from the project's timing report):
      - 160
      - 379.8 ps
      - 298.1 ps
-     - 254.9 ps
+     - 255.0 ps
    * - ``clk_reg``
      - 405
-     - 386.1 ps
-     - 288.4 ps
-     - 234.4 ps
+     - 387.6 ps
+     - 289.6 ps
+     - 235.4 ps
 
 ``clk_rx`` arrives about 20 ps later than ``clk_core`` at TT and FF in the
 derivative, against within 6 ps in the block, so a chip that hosts both must
 take each level's own table. Its timing models agree with flat timing within
-1 ps on every arc at SS, TT and FF, as the block's do.
+1 ps on every arc at SS, TT and FF, as the block's do. Its worst hold at
+sign-off is +4.8 ps on a client input and +5.2 ps between registers (the
+block's, +8.0 ps), so time it flat at your top before relying on the models
+alone for hold: flat timing there can read hold inside a block some ps worse
+than the block's own sign-off.

@@ -409,3 +409,18 @@ and renewed the derivative's rows of ``runs/signoff.csv``: power 164.996 mW
 reads hold at +18.3, +10.0 and +6.0 ps at SS, TT and FF in every mode, and
 hold cells at 5.29% of the standard-cell area.
 
+Run 68, the release run of release 2.1 at 0de5368, was ``make release`` in a
+fresh clone with an empty ``build/`` and home folder, the locked limits and
+bench beside it, with six jobs for each level's sign-off, and ended with exit
+status 0 after 61 minutes::
+
+   gmp_mapper: SIGNOFF PASS gmp_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   gmp_mapper: signoff: every part passed
+   gmp_mapper_ns: SIGNOFF PASS gmp_mapper_ns: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   gmp_mapper_ns: signoff: every part passed
+
+The block's synthesized netlist, final DEF and final netlist were again
+byte-identical to release 2.0's, and the derivative's to run 66's; both
+levels' figures equal their records. The derivative's hold report from this
+run is ``doc/hold_report_gmp_mapper_ns.rst``.
+

@@ -5,7 +5,7 @@ Each row is one run of the flow at full size. Slack is at SS with 5% OCV and
 the clock uncertainty, setup on ``clk_core`` unless a note says otherwise,
 hold on ideal clocks before the clock tree and at FF after it. From run 7 on,
 slack is the ECO stage's, on extracted wires, and DRC is the count of router
-violations; sign-off runs 9, 12, 14, 16, 18, 24, 25, 29, 30, 32, 33, 39, 41, 42, 48, 56, 58, 60, 61, 63 and 67 are in the records. Area is the placed standard
+violations; sign-off runs 9, 12, 14, 16, 18, 24, 25, 29, 30, 32, 33, 39, 41, 42, 48, 56, 58, 60, 61, 63, 67 and 68 are in the records. Area is the placed standard
 cell and macro area. The commit is the one whose files made the run.
 
 .. list-table::
@@ -620,6 +620,15 @@ Records of the runs that decided something:
      - 0
      - +6.0 (FF); sign-off +4.8
      - 
+     - 0
+     - 
+   * - 68 release 2.1, fresh clone, release bars, both levels
+     - 0de5368
+     - GDS of both, whole sign-off of both with --release, hand-off: SIGNOFF PASS for both, 29 passed each; every own part of both passed
+     - block +65.8, sign-off +76.0; derivative +64.3, sign-off +66.2
+     - 0
+     - block +8.5 (FF), sign-off +8.0; derivative +6.0, sign-off +4.8
+     - block 19, derivative 6
      - 0
      - 
 
