@@ -61,16 +61,22 @@ def crc5(data10):
     return crc(data10, 5, 0x03, 10)
 
 
+# Planted fault of the self-test: invert the pattern in the new value instead of the previous one
+PLANT_JC_BASE = False
+
+
 def jc_cm(previous, next_cm):
-    """JC1, JC2, JC3 announcing next_cm after previous."""
+    """JC1, JC2, JC3 announcing next_cm after previous. A change of one sends the previous value
+    with its I or D bits inverted (ITU-T G.709, Annex D)."""
     value = next_cm & 0x3FFF
+    base = next_cm if PLANT_JC_BASE else previous
     increment = decrement = 0
     if next_cm == previous + 1:
         increment = 1
-        value ^= 0x2AAA
+        value = (base & 0x3FFF) ^ 0x2AAA
     elif next_cm == previous - 1:
         decrement = 1
-        value ^= 0x1555
+        value = (base & 0x3FFF) ^ 0x1555
     elif next_cm != previous:
         increment = decrement = 1
     word = (value << 2) | (increment << 1) | decrement
@@ -93,10 +99,10 @@ def decode_cm(previous, jc1, jc2, jc3):
     decrement = word & 1
     if increment and not decrement:
         value = raw ^ 0x2AAA
-        return value if value == previous + 1 else None
+        return previous + 1 if value == previous else None
     if decrement and not increment:
         value = raw ^ 0x1555
-        return value if value == previous - 1 else None
+        return previous - 1 if value == previous else None
     if increment and decrement:
         return raw if raw not in (previous - 1, previous, previous + 1) else None
     return raw if raw == previous else None
@@ -469,6 +475,8 @@ def self_test(plant):
     checks += 2 + (1 << 16) + (1 << 10)
 
     # JC rules both ways
+    global PLANT_JC_BASE
+    PLANT_JC_BASE = plant == "jc-base"
     for previous in (0, 939, 940, 941, 942, 5000):
         for next_cm in (0, 939, 940, 941, 942, 16383):
             jc = jc_cm(previous, next_cm)
@@ -480,6 +488,9 @@ def self_test(plant):
     expect(jc_cm(941, 940)[1] & 0x03 == 0x01, "decrement flags")
     expect(jc_cm(0, 941)[1] & 0x03 == 0x03, "jump flags")
     expect(jc_cm(941, 941)[1] & 0x03 == 0x00, "no change flags")
+    # 941 to 940: 941 with C2, C4, ..., C14 inverted and DI; 940 to 941: 940 with C1, C3, ..., C13 inverted and II
+    expect(jc_cm(941, 940)[:2] == [0x5B, 0xE1], "JC1 and JC2 of 941 to 940")
+    expect(jc_cm(940, 941)[:2] == [0xA4, 0x1A], "JC1 and JC2 of 940 to 941")
     for total in range(1024):
         jc = jc_sum(total)
         if plant == "crc5":
@@ -657,7 +668,7 @@ def main():
     parser = argparse.ArgumentParser(description="GMP mapper reference model")
     parser.add_argument("--self-test", action="store_true", help="check the model and exit non-zero on a fault")
     parser.add_argument("--plant",
-                        choices=["crc8", "crc5", "frame", "stuff", "first-block", "decoy", "writes", "align-lost"],
+                        choices=["crc8", "crc5", "jc-base", "frame", "stuff", "first-block", "decoy", "writes", "align-lost"],
                         help="plant a bad input in the self-test")
     parser.add_argument("--write-cases", metavar="FILE", help="write frames for the testbench")
     parser.add_argument("--frames", nargs="+", type=int, metavar="CM",

@@ -12,7 +12,7 @@ if ! python3 "$model" --self-test; then
 fi
 
 # Expect each planted fault to fail
-for plant in crc8 crc5 frame stuff first-block decoy writes ${MODEL_PLANTS:-}; do
+for plant in crc8 crc5 jc-base frame stuff first-block decoy writes ${MODEL_PLANTS:-}; do
   echo "model: planted $plant"
   if python3 "$model" --self-test --plant "$plant" > /dev/null; then
     echo "model: planted $plant was not caught"

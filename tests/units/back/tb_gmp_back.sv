@@ -210,9 +210,13 @@ module tb_gmp_back;
     logic increment_flag;
     logic decrement_flag;
     logic [5:0][7:0] result;
+    // A change of one sends the previous value with its I or D bits inverted (ITU-T G.709, Annex D)
     bits = 14'(cm);
     increment_flag = 1'b0;
     decrement_flag = 1'b0;
+    if (cm == previous + 1 || cm == previous - 1) begin
+      bits = 14'(previous);
+    end
     if (cm == previous + 1) begin
       increment_flag = 1'b1;
       for (int index = 1; index <= 13; index += 2) begin
