@@ -80,6 +80,60 @@ for size in $SIZES; do
   done
 done
 
+# Each mutant of the replacement generator's pacing across a switch must make the front chain fail at P = 2:
+# blocks offered at the accumulator's pace whatever the balance, as before the pacing, and a balance that
+# never takes off the client's blocks.
+if [[ " $TESTS " == *" tb_front_chain "* ]]; then
+  mutants=(
+    "if (pause || balance_next <= 0) begin@if (pause) begin@end else if (balance_next == 1) begin@end else if (!two_blocks) begin"
+    "assign taken = client_taken ? client_blocks : {1'b0, offered};@assign taken = {1'b0, offered};@@"
+  )
+  number=0
+  for rule in "${mutants[@]}"; do
+    number=$((number + 1))
+    IFS='@' read -r first first_new second second_new <<< "$rule"
+    dir=$BUILD/pacing_mutant_$number
+    mkdir -p "$dir"
+    cp "$RTL/replacement_gen.sv" "$dir/replacement_gen.sv"
+    python3 - "$dir/replacement_gen.sv" "$first" "$first_new" "$second" "$second_new" <<'MUTATE'
+import sys
+path, *pairs = sys.argv[1:]
+text = open(path).read()
+for old, new in zip(pairs[::2], pairs[1::2]):
+    if old:
+        if old not in text:
+            sys.exit(f"mutant text not found: {old}")
+        text = text.replace(old, new)
+open(path, "w").write(text)
+MUTATE
+    if [ $? -ne 0 ]; then
+      echo "FAIL pacing mutant $number did not apply"
+      failures=$((failures + 1))
+      continue
+    fi
+    echo "run tb_front_chain at P = 2 with pacing mutant $number"
+    if ! $SIM --binary --timing -j "$JOBS" --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+        --top-module tb_front_chain -GP=2 --Mdir "$dir/obj" -o tb_front_chain \
+        ${SOURCES[tb_front_chain]/$RTL\/replacement_gen.sv/$dir/replacement_gen.sv} "$HERE/tb_front_chain.sv" \
+        > "$dir.build.log" 2>&1; then
+      echo "FAIL pacing mutant $number: build failed, see $dir.build.log"
+      failures=$((failures + 1))
+      continue
+    fi
+    timeout 1500 "$dir/obj/tb_front_chain" > "$dir.log" 2>&1
+    result=$(grep -E "^(PASS|FAIL) " "$dir.log" | tail -1)
+    echo "  ${result:-no result line}"
+    grep "moved the pacing account" "$dir.log" | head -2 | sed 's/^/  /'
+    case "$result" in
+      FAIL*) ;;
+      *)
+        echo "  the bench did not catch pacing mutant $number"
+        failures=$((failures + 1))
+        ;;
+    esac
+  done
+fi
+
 if [ "$failures" -eq 0 ]; then
   echo "PASS front units"
 else

@@ -35,7 +35,9 @@ module tb_block_packer;
     .word_valid(word_valid),
     .word_data(word_data),
     .accepted_blocks(accepted_blocks),
-    .client_selected(client_selected)
+    .client_selected(client_selected),
+    .client_taken(),
+    .taken_blocks()
   );
 
   always #354 clk = !clk;

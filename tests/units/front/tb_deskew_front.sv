@@ -34,6 +34,8 @@ module tb_deskew_front;
   logic [LANES-1:0][4:0] head_lane;
   logic [LANES-1:0][5:0] fill;
   logic [LANES-1:0] overflow;
+  logic [LANES-1:0] arrived;
+  logic [4:0] arrivals;
   logic [LANES-1:0] lane_locked;
   logic [LANES-1:0] pop;
   logic [LANES-1:0] flush;
@@ -69,6 +71,7 @@ module tb_deskew_front;
       .head_bip_error(head_bip_error[s]),
       .head_lane(head_lane[s]),
       .fill(fill[s]),
+      .arrived(arrived[s]),
       .overflow(overflow[s]),
       .lane_locked(lane_locked[s])
     );
@@ -81,6 +84,7 @@ module tb_deskew_front;
     .head_marker(head_marker),
     .head_lane(head_lane),
     .fill(fill),
+    .arrived(arrived),
     .overflow(overflow),
     .lane_locked(lane_locked),
     .realign_request(realign_request),
@@ -93,7 +97,8 @@ module tb_deskew_front;
     .read_valid(read_valid),
     .read_stream(read_stream),
     .read_select(read_select),
-    .read_round_start(read_round_start)
+    .read_round_start(read_round_start),
+    .arrivals(arrivals)
   );
 
   lane_reorder #(.P(P)) u_reorder (

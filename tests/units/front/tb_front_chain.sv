@@ -36,6 +36,8 @@ module tb_front_chain;
   logic [LANES-1:0][4:0] head_lane;
   logic [LANES-1:0][5:0] fill;
   logic [LANES-1:0] overflow;
+  logic [LANES-1:0] arrived;
+  logic [4:0] arrivals;
   logic [LANES-1:0] lane_locked;
   logic [LANES-1:0] pop;
   logic [LANES-1:0] flush;
@@ -49,6 +51,8 @@ module tb_front_chain;
   logic [SLOTS-1:0] client_valid;
   logic [SLOTS-1:0][65:0] client_data;
   logic client_marker_round;
+  logic client_taken;
+  logic [2:0] taken_blocks;
   logic [SLOTS-1:0] replacement_valid;
   logic [SLOTS-1:0][65:0] replacement_data;
   logic [P-1:0] word_valid;
@@ -88,6 +92,7 @@ module tb_front_chain;
       .head_bip_error(head_bip_error[s]),
       .head_lane(head_lane[s]),
       .fill(fill[s]),
+      .arrived(arrived[s]),
       .overflow(overflow[s]),
       .lane_locked(lane_locked[s])
     );
@@ -100,6 +105,7 @@ module tb_front_chain;
     .head_marker(head_marker),
     .head_lane(head_lane),
     .fill(fill),
+    .arrived(arrived),
     .overflow(overflow),
     .lane_locked(lane_locked),
     .realign_request(realign_request),
@@ -112,7 +118,8 @@ module tb_front_chain;
     .read_valid(read_valid),
     .read_stream(read_stream),
     .read_select(read_select),
-    .read_round_start(read_round_start)
+    .read_round_start(read_round_start),
+    .arrivals(arrivals)
   );
 
   lane_reorder #(.P(P)) u_reorder (
@@ -133,6 +140,9 @@ module tb_front_chain;
     .clk(clk_core),
     .rst_n(core_rst_n),
     .pause(pause),
+    .client_taken(client_taken),
+    .client_blocks(taken_blocks),
+    .client_arrivals(arrivals),
     .block_valid(replacement_valid),
     .block_data(replacement_data)
   );
@@ -150,7 +160,9 @@ module tb_front_chain;
     .word_valid(word_valid),
     .word_data(word_data),
     .accepted_blocks(accepted_blocks),
-    .client_selected(client_selected)
+    .client_selected(client_selected),
+    .client_taken(client_taken),
+    .taken_blocks(taken_blocks)
   );
 
   // stand in for the engine's client enable
@@ -231,6 +243,27 @@ module tb_front_chain;
     end
   endtask
 
+  // Pacing account: the blocks that the packer accepted less the nominal 103,125 / 93,060 blocks a
+  // cycle, and over the cycles that map the client less the client's blocks written into the stores
+  // in those cycles instead. A switch that maps the client's blocks at their own time leaves the
+  // account where it was.
+  localparam real NOMINAL_RATE = 103125.0 / 93060.0;
+  localparam real CLIENT_RATE = 20.0 * 708.0 / (8.25 * 1550.0);
+  real pacing_account = 0.0;
+  longint source_blocks = 0;
+  longint source_counted = 0;
+
+  always @(posedge clk_rx) begin
+    source_blocks <= source_blocks + longint'($countones(block_valid & am_lock));
+  end
+
+  always @(negedge clk_core) begin
+    if (core_rst_n && !pause) begin
+      pacing_account += real'(accepted_blocks) - (client_selected ? real'(source_blocks - source_counted) : NOMINAL_RATE);
+    end
+    source_counted = source_blocks;
+  end
+
   always @(negedge clk_core) begin
     logic [65:0] block;
     if (core_rst_n) begin
@@ -278,6 +311,48 @@ module tb_front_chain;
     $display("%0t: %s: %0d words, %0d client blocks in %0d runs, %0d replacement blocks, %0d errors", $time, phase, words_seen, client_blocks, client_runs, replacement_blocks, errors);
   endtask
 
+  // SWITCHES client parts, each ended by a forced replacement or a realignment request
+  localparam int SWITCHES = 60;
+  localparam real PACING_LIMIT = 0.5;
+
+  task automatic pacing_cycles(input string phase, input bit realign);
+    real account_before;
+    real drift;
+    longint runs_before;
+    wait_aligned({phase, " cycles"});
+    wait(client_selected);
+    // the account settles at a round boundary
+    wait_core(INTERVAL_CYCLES / 4);
+    account_before = pacing_account;
+    runs_before = client_runs;
+    for (int cycle = 0; cycle < SWITCHES; cycle++) begin
+      if (realign) begin
+        @(negedge clk_core);
+        realign_request = 1'b1;
+        @(negedge clk_core);
+        realign_request = 1'b0;
+        wait_core(100);
+      end else begin
+        client_enable = 1'b0;
+        wait_core(280 + int'($urandom % 290));
+        client_enable = 1'b1;
+      end
+      wait_aligned({phase, " cycle"});
+      wait(client_selected);
+      wait_core(140 + int'($urandom % 710));
+    end
+    wait_core(INTERVAL_CYCLES / 4);
+    drift = (pacing_account - account_before) / real'(SWITCHES);
+    $display("%0t: %s cycles: %0d client parts, account %0.2f blocks a switch", $time, phase, client_runs - runs_before, drift);
+    if (drift > PACING_LIMIT || drift < -PACING_LIMIT) begin
+      report($sformatf("%s cycles moved the pacing account by %0.2f blocks a switch", phase, drift));
+    end
+    if (client_runs - runs_before < SWITCHES) begin
+      report($sformatf("%s cycles: %0d client parts", phase, client_runs - runs_before));
+    end
+    progress({phase, " cycles"});
+  endtask
+
   initial begin
     longint client_before;
     break_model = $test$plusargs("break");
@@ -320,10 +395,19 @@ module tb_front_chain;
     wait_core(3 * INTERVAL_CYCLES);
     progress("after realign");
 
+    // Switch to the replacement and back every few hundred cycles, then realign every few hundred
+    // cycles. Each client part must carry the client's blocks of its own time: without pacing
+    // across the switch the account rises by about half a round, 10 blocks, at each switch.
+    pacing_cycles("force", 0);
+    pacing_cycles("realign", 1);
+
     // check that the client carried its rate
+    // Four marker intervals take 4 * 1280 / CLIENT_RATE core cycles. The stores hand out the blocks in
+    // rounds, at times two rounds at once, and the packer holds up to 176 bits, so the count may fall
+    // short by two rounds and three blocks.
     client_before = client_blocks;
-    wait_core(4 * INTERVAL_CYCLES);
-    if (client_blocks - client_before < 4 * INTERVAL * LANES - 2 * LANES) begin
+    wait_core(int'(4.0 * INTERVAL * LANES / CLIENT_RATE));
+    if (client_blocks - client_before < 4 * INTERVAL * LANES - 2 * LANES - 3) begin
       report($sformatf("client carried %0d blocks in 4 intervals", client_blocks - client_before));
     end
     progress("rate");

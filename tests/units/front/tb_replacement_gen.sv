@@ -16,6 +16,9 @@ module tb_replacement_gen;
     .clk(clk),
     .rst_n(rst_n),
     .pause(pause),
+    .client_taken(1'b0),
+    .client_blocks(3'd0),
+    .client_arrivals(5'd0),
     .block_valid(block_valid),
     .block_data(block_data)
   );

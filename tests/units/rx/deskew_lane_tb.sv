@@ -23,6 +23,7 @@ module deskew_lane_tb;
   logic        head_bip_error;
   logic [4:0]  head_lane;
   logic [5:0]  fill;
+  logic        arrived;
   logic        overflow;
   logic        lane_locked;
 
@@ -46,6 +47,21 @@ module deskew_lane_tb;
     $display("FAIL deskew_lane: %s (time %0t)", message, $time);
     errors++;
   endfunction
+
+  // Arrival pulses in the core domain, one for each block written
+  int  arrivals = 0;
+
+  always @(posedge clk_core) begin
+    if (arrived) arrivals <= arrivals + 1;
+  end
+
+  // every block written is counted once, within the crossing's few cycles
+  task automatic check_arrivals(string what);
+    int behind;
+    behind = written - arrivals;
+    $display("  %s: %0d arrivals for %0d blocks written", what, arrivals, written);
+    if (behind < 0 || behind > 2) fail($sformatf("%s: %0d arrivals for %0d blocks written", what, arrivals, written));
+  endtask
 
   // Writer: a block every 8.25 cycles while the lane is locked
 
@@ -182,6 +198,7 @@ module deskew_lane_tb;
     pop_percent = 30;
     run_blocks(200, "slow pops");
     pop_percent = 50;
+    check_arrivals("slow pops");
 
     // flush
     $display("step: flush");
