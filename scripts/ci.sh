@@ -93,9 +93,11 @@ add timing-report checks 2 routing make $built timing-report FLOW_THREADS=2
 add hold-report checks 1 after:timing-report make $built hold-report
 
 # The checkers' own planted faults that do not depend on the level run on the block: the model of the wrong
-# corner and the timing report's bad copies. Constraints and taps on the block's placed layout.
+# corner and the timing report's bad copies. The early sign-off of constraints and taps on each level's
+# placed layout.
 add timing-model-wrong-corner checks 1 handoff make $built timing-model-wrong-corner
 add early checks 2 flow make $built early SIGNOFF_THREADS=2
+add early-ns checks 2 flow-ns make $built_ns early LEVEL=$ns SIGNOFF_THREADS=2
 add timing-report-faults checks 2 routing make $built timing-report-faults FLOW_THREADS=2
 
 # Own gate-level checks on each level's final views, and their planted faults
