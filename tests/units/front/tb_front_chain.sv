@@ -251,17 +251,23 @@ module tb_front_chain;
   localparam real CLIENT_RATE = 20.0 * 708.0 / (8.25 * 1550.0);
   real pacing_account = 0.0;
   longint source_blocks = 0;
+  longint source_at_edge = 0;
   longint source_counted = 0;
 
   always @(posedge clk_rx) begin
     source_blocks <= source_blocks + longint'($countones(block_valid & am_lock));
   end
 
+  // take the writes of each core cycle at its closing edge, where the packer registers that cycle's source
+  always @(posedge clk_core) begin
+    source_at_edge = source_blocks;
+  end
+
   always @(negedge clk_core) begin
     if (core_rst_n && !pause) begin
-      pacing_account += real'(accepted_blocks) - (client_selected ? real'(source_blocks - source_counted) : NOMINAL_RATE);
+      pacing_account += real'(accepted_blocks) - (client_selected ? real'(source_at_edge - source_counted) : NOMINAL_RATE);
     end
-    source_counted = source_blocks;
+    source_counted = source_at_edge;
   end
 
   always @(negedge clk_core) begin
