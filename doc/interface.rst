@@ -277,6 +277,14 @@ candidate, ends a candidate when it stands N blocks after it, and is a miss at
 an expected marker position. It is carried in the mapped stream like any
 other block.
 
+A new N reaches the client domain from a write of ``AM_INTERVAL`` or as the
+reset value that a management reset sends. A stream in marker lock then
+compares the first block at least N blocks after its last expected marker
+position, or the next block if that one is already past. The BIP-8 parity of
+that interval runs from the last expected position as usual, so a marker that
+matches there is checked over the whole interval and is likely to count a BIP
+error unless the client changed its own interval in the same way.
+
 BIP-8 check
 ~~~~~~~~~~~
 
@@ -287,8 +295,10 @@ the sync header) has (i - 2) mod 8 = b, and also of sync header bit 0 for
 b = 3 and bit 1 for b = 4. At each matching marker, the computed value is
 compared with its BIP3 byte (least significant bit first, as above). A
 mismatch is a BIP error. It counts in the stream's ``BIP_ERRORS`` register and
-is flagged on that marker. The check starts at the second marker after marker
-lock, since the first one closes a partial interval.
+is flagged on that marker. The interval restarts at every expected marker
+position, whether its block matches or not, and the marker after a miss is not
+checked. The check starts at the second marker after marker lock, since the
+first one closes a partial interval.
 
 Deskew and lane order
 ~~~~~~~~~~~~~~~~~~~~~
@@ -302,28 +312,38 @@ more intervals apart. Up to 180 ns of skew between PCS lanes (14 blocks) is
 absorbed.
 
 Once aligned, blocks are read in rounds, one block from each lane in the order
-of lane numbers 0 to 19. The first round is the marker group. The mapped
+of lane numbers 0 to 19. The first round is the marker group. A round's markers
+are the blocks at each stream's expected marker positions that match its own
+lane, so another lane's marker inside the data is an ordinary block. The mapped
 client stream is the sequence of those blocks, markers included, in round
 order. The mapper leaves alignment when a stream loses marker lock, when a
-round holds markers on some lanes but not on others, or when a store
-overflows. It then searches again from the newest blocks, and the client is
-lost until it is aligned again. Each loss counts in ``ALIGN_LOSS``.
+round holds markers on some lanes but not on others, or when a store overflows.
+It then searches again from the newest blocks, and the client is lost until it
+is aligned again. Each loss counts in ``ALIGN_LOSS``.
 
 Replacement signal
 ~~~~~~~~~~~~~~~~~~
 
-While the client is not aligned, or while ``CONTROL.FORCE_REPLACEMENT`` is set,
-the mapped stream is the replacement signal and ``pay_csf`` is 1. The
-replacement is a continuous stream of 66-bit local fault ordered-set blocks
-(sync header 10, block type 0x4B, then bytes 00 00 01 00 00 00 00), with the
-64 bits after the sync header scrambled by the 100GBASE-R scrambler
-(1 + x^39 + x^58), whose state is all ones after a core reset. It carries no
-alignment markers. It is paced at 103.125 Gb/s against the core clock: in
-each core cycle a fractional accumulator adds 103,125 and, for each 93,060
-that it reaches, emits one block (1.108 blocks a cycle, 1,410 MHz × 66 bits).
+While the client is not aligned, while the store primes, or while
+``CONTROL.FORCE_REPLACEMENT`` is set, the mapped stream is the replacement
+signal and ``pay_csf`` is 1. The replacement is a continuous stream of 66-bit
+local fault ordered-set blocks (sync header 10, block type 0x4B, then bytes
+00 00 01 00 00 00 00), with the 64 bits after the sync header scrambled by the
+100GBASE-R scrambler (1 + x^39 + x^58). The scrambler's state is all ones after
+a core reset. Within a replacement part it runs on from block to block, and its
+state after a client part is free. The replacement carries no alignment
+markers. It is paced at 103.125 Gb/s against the core clock: in each core cycle
+a fractional accumulator adds 103,125 and, for each 93,060 that it reaches,
+makes one block due (1.108 blocks a cycle, 1,410 MHz × 66 bits).
 
 The change between the replacement and the client comes between two blocks.
-The client starts with the marker group of its first round.
+Each client part starts with a marker group, a whole round read from the deskew
+stores at once. After a client part the replacement holds back the blocks that
+the part took from before its start and makes up those it left in the deskew
+stores, so it may pause or send two blocks a cycle until that balance is
+settled. A switch therefore leaves the payload store's fill where a steady
+client would leave it. The blocks that a deskew store overflow or a
+client reset leaves in the stores are not made up.
 
 Mapped stream
 -------------
@@ -360,15 +380,23 @@ of row r, byte 15 (column 16) is JC(1+r) and byte 14 (column 15) is JC(4+r) for
 r = 0, 1 and 2. Every other overhead byte, the PSI byte of row 3 included, is 0,
 and the framer fills it.
 
-JC1 to JC3 announce Cm for the next frame. Cm is 14 bits, C1 the most
-significant. JC1 holds C1 to C8 and JC2 holds C9 to C14, II and DI, from the
-most significant bit of each byte. JC3 is the CRC-8 (x^8 + x^3 + x^2 + 1, zero
-start) over the sixteen bits of JC1 and JC2, most significant bit first.
+JC1 to JC3 of frame i announce Cm(i+1), the Cm of the next frame, against
+Cm(i), the Cm that frame i carries. Cm is 14 bits, C1 the most significant.
+JC1 holds C1 to C8 and JC2 holds C9 to C14, II and DI, from the most
+significant bit of each byte. JC3 is the CRC-8 (x^8 + x^3 + x^2 + 1, zero
+start) over the sixteen bits of JC1 and JC2, most significant bit first. The
+encoding follows ITU-T G.709, Annex D:
 
-* Cm equal to the previous frame's: II = DI = 0, C bits plain.
-* Cm one more: II = 1, DI = 0, and C1, C3, C5, C7, C9, C11 and C13 inverted.
-* Cm one less: II = 0, DI = 1, and C2, C4, C6, C8, C10, C12 and C14 inverted.
-* Any other change: II = DI = 1, C bits plain.
+* Cm(i+1) equal to Cm(i): Cm(i+1) plain, II = DI = 0.
+* Cm(i+1) one more: Cm(i) with C1, C3, C5, C7, C9, C11 and C13 inverted,
+  II = 1, DI = 0.
+* Cm(i+1) one less: Cm(i) with C2, C4, C6, C8, C10, C12 and C14 inverted,
+  II = 0, DI = 1.
+* Any other change: Cm(i+1) plain, II = DI = 1.
+
+For example, 941 to 940 gives JC1 = 0x5B and JC2 = 0xE1, and 940 to 941 gives
+JC1 = 0xA4 and JC2 = 0x1A. Cm(i+1) is then the base of the next frame's
+announcement.
 
 JC4 to JC6 announce ΣC8D for the next frame, ten bits D1 (most significant) to
 D10. JC4 holds D1 to D5 and JC5 holds D6 to D10, in bits 4 to 0 of each byte;
@@ -387,10 +415,11 @@ the store's fill F in data words, and sends it in the JC bytes of frame i:
 
 After a core reset the mapper primes the store. The first frame after reset
 carries Cm = 0 and announces Cm = 0 for the next. While priming, the
-replacement signal fills the store until F = 128 and then pauses. The first
-decision that sees F ≥ 128 announces 941. Priming ends when the frame that
-carries that Cm begins, and the replacement stays paused until then, since the
-frame in progress still carries Cm = 0.
+replacement signal fills the store until F reaches 128 and then pauses. The
+blocks already in the replacement generator and the packer still enter, so F
+stops at 132 words. The first decision that sees F ≥ 128 announces 941. Priming
+ends when the frame that carries that Cm begins, and the replacement stays
+paused until then, since the frame in progress still carries Cm = 0.
 
 A write into a full store is an overflow, and a data word that finds the store
 empty is an underflow. Either one counts in ``STORE_ERRORS``, ends alignment
@@ -398,26 +427,29 @@ and restarts priming: the store is emptied, data words that find it empty are
 sent as zeros without being counted again, and the next decision announces
 Cm = 0. The client comes back only after priming.
 
-ΣC8D counts the mapped stream's bytes that arrived in the last frame against
-the bytes sent. At each decision the mapper adds the bytes of the mapped stream
-that entered the packer since the previous decision (66 bits a block, whole
-bytes, the remainder kept) and subtracts 16 · Cm(i), and announces the result
-modulo 1,024. It is 0 after a reset, and a decision that announces Cm = 0 or
-is made in a frame that carries Cm = 0 announces ΣC8D = 0 and starts the count
-again.
+ΣC8D counts the bytes of the mapped stream against the bytes sent. At the
+decision on frame word 0 of frame i, the mapper adds to the last ΣC8D the
+bytes of the mapped stream that entered the packer since the previous decision
+(66 bits a block, whole bytes, the remainder kept), subtracts 16 · Cm(i), the
+bytes that frame i itself carries, and announces the result modulo 1,024. It
+is 0 after a reset. A decision announces ΣC8D = 0 and starts the count again
+when it announces Cm = 0, when it is made in a frame that carries Cm = 0, and
+when it is made in the first frame that carries a nonzero Cm after priming.
 
 Framer port
 -----------
 
 The framer asks for frame words with ``pay_req``: in each ``clk_core`` cycle it
 asks for 0, 1 or 2 words (``pay_req`` = 00, 01 or 11; 10 is not allowed). A
-request sampled at rising edge t is answered at edge t+5: ``pay_valid`` has the
-same bits as the request, and word w of ``pay_data`` holds the next frame word
-in order. Words in the same answer are consecutive, word 0 first. The mapper
-counts the requested words modulo 956 from frame word 0 after the core reset,
-and sets ``pay_frame_start`` and ``pay_row_start`` on the words that they name.
-Where ``pay_valid`` is 0, the data and start bits are 0, except during a core
-reset and the five cycles after it ends, when only ``pay_valid`` is defined.
+request sampled at rising edge t is answered at edge t+5: the output registers
+load the answer at edge t+4, so it stands on the ports from edge t+4 to edge
+t+5, and the framer samples it at edge t+5. ``pay_valid`` has the same bits as
+the request, and word w of ``pay_data`` holds the next frame word in order.
+Words in the same answer are consecutive, word 0 first. The mapper counts the
+requested words modulo 956 from frame word 0 after the core reset, and sets
+``pay_frame_start`` and ``pay_row_start`` on the words that they name. Where
+``pay_valid`` is 0, the data and start bits are 0, except during a core reset
+and the five cycles after it ends, when only ``pay_valid`` is defined.
 
 The rate of requests is the framer's. At its nominal rate it asks for 956
 words in each 1,646 cycles, and the mapper is built for any rate up to P words
@@ -439,8 +471,8 @@ The mapper ignores ``reg_req`` at edge k+1, so requests are accepted at least
 two cycles apart and never twice.
 
 A write takes effect at edge k. A read returns the value before edge k. A
-write to a read-only register, or any access to an address not listed, is
-acknowledged and does nothing, and its read data is 0.
+write to a read-only register or a clear-on-read counter, or any access to an
+address not listed, is acknowledged and does nothing, and its read data is 0.
 
 Registers
 ~~~~~~~~~
@@ -486,7 +518,10 @@ Registers
      - RO
      - 0
      - bit 0 ``ALIGNED``, bit 1 ``CSF`` (the value of ``pay_csf``), bit 2
-       ``ALIGN_LOST`` (revision 0x02, cleared when read); bits 31 to 3 read 0
+       ``ALIGN_LOST`` (revision 0x02, cleared when read); bits 31 to 3 read 0.
+       ``ALIGNED`` stays 1 while ``FORCE_REPLACEMENT`` is set, and can be 1
+       with ``CSF`` still 1 while the store primes after a store error or a
+       core reset
    * - 0x0018
      - ``JUSTIFICATION``
      - RO
@@ -559,8 +594,9 @@ long enough for the other domains to see the reset and restart each crossing.
      - lock, marker lock, BIP state and the write side of the deskew stores;
        the client copy of ``AM_INTERVAL`` returns to 16384 until the
        management domain sends it again
-     - the core loses alignment and maps the replacement signal; counters keep
-       their values, and BIP events of the reset are not counted
+     - an aligned core loses alignment and counts one loss in
+       ``ALIGN_LOSS``; the core maps the replacement signal, counters otherwise
+       keep their values, and BIP events of the reset are not counted
    * - ``rst_core_n``
      - read side of the deskew stores, alignment, packer, payload store, GMP
        state and the framer port

@@ -41,10 +41,30 @@ placer answers the framer's requests. For each payload word it decides data or
 stuff, reads the data words from the store and inserts the JC bytes into the
 overhead words.
 
-While the client is not aligned, the replacement generator feeds the packer in
+While the client is not aligned, while the store primes and while
+``FORCE_REPLACEMENT`` is set, the replacement generator feeds the packer in
 place of the reorder unit. The store, the Cm loop and the framer port then run
 exactly as with a live client, and ``pay_csf`` tells the framer, which owns the
-PSI multiframe and writes CSF into it.
+PSI multiframe and writes CSF into it. The packer takes the client only from a
+round whose first group holds markers, and the replacement again from the next
+block once the client is given up.
+
+The replacement generator keeps the mapped stream at the pace of the time
+that it covers across each switch, with a balance of blocks. In each cycle
+that maps the replacement the balance adds the blocks that the accumulator
+makes due (1 or 2), and in each cycle that maps the client it adds the client
+blocks that reached the deskew stores, counted from the synchronized write
+pointers and matched with the source of four cycles before. Every block that
+the packer takes comes off it. The generator offers blocks, up to two a
+cycle, only while the balance is above zero, and its scrambler steps only
+over the blocks offered. A client part starts with a whole marker round read
+from the stores at once, and the replacement that follows holds back the
+blocks that the part took from before its start and makes up the blocks left
+in the stores at its end. A switch thus leaves the payload store's fill where
+a steady client would leave it, at both values of P, for
+``FORCE_REPLACEMENT`` and for realignment. The balance is held between -64
+and +8 blocks. The blocks that a deskew store overflow or a client reset
+leaves in the stores are lost and are not made up.
 
 Units and pipeline
 ------------------
@@ -86,7 +106,8 @@ cycles. The floorplan does not hold P = 1, as shown under Floorplan.
      - 6,000
    * - ``replacement_gen``
      - core
-     - scrambled local fault blocks, paced by a fractional accumulator
+     - scrambled local fault blocks, paced by a fractional accumulator and
+       a balance of blocks across switches to and from the client
      - 1,500
    * - ``block_packer``
      - core
@@ -175,8 +196,9 @@ written as zero and never read. The read side registers the head entry inside
 its lane's tile before it travels east.
 
 The placer answers a request with a fixed pipeline. A request sampled at edge
-t passes five register stages and is answered at edge t+5, one cycle inside
-the bound of 6.
+t passes five register stages, the last of them the output register at edge
+t+4, and the framer samples the answer at edge t+5, one cycle inside the bound
+of 6.
 
 .. list-table::
    :header-rows: 1
@@ -192,9 +214,8 @@ the bound of 6.
    * - t+3
      - read data registered and steered from the two banks
    * - t+4
-     - half-word alignment and overhead insertion
-   * - t+5
-     - output register at the east edge
+     - half-word alignment and overhead insertion into the output register at
+       the east edge
 
 The placement accumulator holds A = (j·Cm) mod 950 for the next payload word
 j. With each new Cm the engine computes the constants c_k = (k·Cm) mod 950
@@ -264,14 +285,19 @@ clocks a frame of Cm = 940 carries 103.101 Gb/s and one of Cm = 941 carries
 22% of the frames carry 941, at -100 ppm about 13% and at +100 ppm about 32%.
 
 The payload store has 256 words because four 128x64 macros are the fewest that
-give two 128-bit banks, one for even and one for odd words, so that every
-cycle can write and read P words. The threshold sits at half the store. Each
-frame changes the fill by the client's words less Cm, +0.22 or -0.78 words at
-the testbench's clocks, and the decision acts one frame later, so the loop
-holds the fill within about one word of 128 from frame to frame. Inside a
-frame the fill swings by a round of 20 blocks (10.3 words) and by the framer's
-request pattern. The 128 words on either side of the threshold cover any
-pattern whose count stays within 128 words of the even rate.
+give two 128-bit banks, one for even and one for odd words, so that every cycle
+can write and read P words. The threshold sits at half the store. Each frame
+changes the fill by the client's words less Cm, +0.22 or -0.78 words at the
+testbench's clocks, and the decision acts one frame later, so the loop holds
+the fill within about one word of 128 from frame to frame. Inside a frame the
+fill swings by a round of 20 blocks (10.3 words) and by the framer's request
+pattern. After a lasting deviation of the framer's count from the even rate the
+loop brings the fill back to 128, so the store must take a swing of the count
+from one side of the even rate to the other. The 128 words on either side of
+the threshold cover any pattern whose count stays within 55 words of the even
+rate. A swing of 110 frame words carries up to 108 data words, and with a round
+of 10.3 words and the loop's swing of about one word the fill stays within 128
+words of the threshold.
 
 After a core reset the store primes. The replacement signal reaches the
 threshold in 224 cycles, well inside the first frame, so the decision at the
@@ -1847,8 +1873,10 @@ routed netlists and measures coverage and mutants from the same runs.
      - ``FORCE_REPLACEMENT``, the mapped rate over 40 frames, ``pay_csf``,
        overhead bytes left at zero, priming with Cm = 0
    * - ``+test=transfer``
-     - resets in each cycle of a configuration transfer between clocks, and
-       configuration that survives a reset of either side alone
+     - resets in each cycle of a configuration transfer between clocks,
+       configuration that survives a reset of either side alone, and 100
+       cycles of ``FORCE_REPLACEMENT`` set for 200 to 400 ns and cleared until
+       the client is mapped again, with no store error or loss of alignment
    * - ``+test=store``
      - store overflow and underflow with the priming that follows,
        ``STORE_ERRORS``, and ``clk_core`` slowed to 5 ns while aligned, once
@@ -1867,6 +1895,17 @@ routed netlists and measures coverage and mutants from the same runs.
 In revision 0x02 every run holds bit 2 of ``CORE_STATUS`` exactly, from a
 shadow of the bit that the losses the bench causes set and each read
 clears.
+
+The unit benches (``make units``) test the units apart. The front chain's
+bench ends 60 client parts by a forced replacement and 60 by realignment, at
+P = 2 and at P = 1, and keeps an account of the blocks that the packer
+accepts, against the nominal rate while it maps the replacement and against
+the blocks written into the deskew stores while it maps the client. The
+account must move by less than 0.5 block a switch. Two mutants of the
+replacement generator's pacing, one that offers blocks whatever the balance
+and one whose balance never takes off the client's blocks, must each make it
+fail at P = 2. The deskew lane's bench checks that the arrival pulses count
+every block written.
 
 The lane deskew protocol and the Cm hand-off are model-checked in Murphi
 before their RTL is written. You run both with ``make model``, which CI does

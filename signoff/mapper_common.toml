@@ -15,7 +15,8 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# Scan ports in functional mode, held still by the tester and timed on the core clock
+# Scan ports in functional mode, held still by the tester. The constraints time each port on its own chain's clock at
+# 40% of that clock's period, and these limits are 40% of the core clock's period, the shortest of the three.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
@@ -62,7 +63,7 @@ reason = "status levels that change rarely, each into a two-flop synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_gmp_engine.next_cm", "u_gmp_engine.sigma"]
-reason = "Cm and sigma snapshot, held for several cycles before its toggle, synchronized bit by bit and taken only on the synchronized toggle's edge"
+reason = "Cm and sigma snapshot, which changes on the same core edge as its toggle: its bits are synchronized one by one, and the value is taken on the update pulse of the synchronized toggle, after the bit synchronizers have settled, and stays for a frame"
 
 [[crossing]]
 scheme = "synchroniser"
