@@ -383,18 +383,22 @@ proc interface_leaf {clock_pins original} {
     $::block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
 }
 
-# Net some levels above a leaf, where only buffers drive the nets between
+# Net some levels above a leaf, where only buffers drive the nets between. A memory gate stops on a gate's
+# output, or below the first net that the tree builder's own buffers do not drive, which is the tree's root
+# net or a trunk: the 20 write gates on the clk_rx root net loaded it to 120 ps of slew.
 proc tree_parent {leaf levels {gate_output 0}} {
     set parent $leaf
     for {set level 0} {$level < $levels} {incr level} {
         set driver [driver_of_net $parent]
         if {![string match BUF* [[$driver getMaster] getName]]} break
         set upper [[$driver findITerm A] getNet]
-        set upper_driver [[driver_of_net $upper] getMaster]
+        set upper_inst [driver_of_net $upper]
+        set upper_driver [$upper_inst getMaster]
         if {$gate_output && [string match ICG* [$upper_driver getName]]} {
             return $upper
         }
         if {![string match BUF* [$upper_driver getName]]} break
+        if {$gate_output && ![string match clkbuf_* [$upper_inst getName]]} break
         set parent $upper
     }
     return $parent

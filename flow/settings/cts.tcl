@@ -22,12 +22,14 @@ set setup_margin 0.0
 set hold_margin 5.0
 set slvt_share_limit 0.35
 
-# Clock gates of the deskew memories, the tree level above their registers' leaf that they hang on, and the
-# cell that each is sized to. The ICGx2 of the RTL drives the two memories' clock pins (55 fF) with 344 ps of
-# slew and 174 ps of delay at SS, which put the write pins 47.5 ps short of hold at FF before repair on the
+# Clock gates of the deskew memories, the tree level above their registers' leaf that they hang on at most, and
+# the cell that each is sized to. The ICGx2 of the RTL drives the two memories' clock pins (55 fF) with 344 ps
+# of slew and 174 ps of delay at SS, which put the write pins 47.5 ps short of hold at FF before repair on the
 # first clock-tree run; ICGx8DC takes 55 ps. A memory gate may hang on the output of the clock gate above its
 # subtree, where no memory buffer may: the lanes' read-side subtrees are one or two levels deep, and two
-# levels up within them the read gates' observation flops came 20 to 56 ps after the clk_core mean. Three
-# levels up the clk_rx tree is its root net, which the 20 write gates loaded to 120 ps of slew.
-set memory_gate_levels {*.u_ram.u_write_gate.u_cell 2 *.u_ram.u_read_gate.u_cell 3}
+# levels up within them the read gates' observation flops came 20 to 56 ps after the clk_core mean. A gate
+# stops below the clk_rx root net. The write gates take the highest level under it: where the clk_rx tree
+# has three levels that is two above the leaf, and where it has four, two above the leaf put the memories'
+# write clock 30 ps after their registers' at FF and 2.5% of the cell area into hold cells.
+set memory_gate_levels {*.u_ram.u_write_gate.u_cell 3 *.u_ram.u_read_gate.u_cell 3}
 set memory_gate_cell ICGx8DC_ASAP7_75t_L

@@ -67,7 +67,7 @@ set root_inset 1.0
 
 # Share of the cell area that hold cells may reach before the repairs after the tree stage stop padding ends
 # that meet their margin: empty for no such limit
-set hold_cell_budget {}
+set hold_cell_budget 5.4
 
 # How far a spare cluster may move off its grid point: empty for the spare settings' own
 set level_spare_search_radius {}
@@ -79,7 +79,7 @@ set retrim_roots 0
 set eco_repair_slew 0
 
 # Hold at FF in any mode, in ps, under which the ECO pads the end of an input port's path: empty for none
-set eco_port_hold_floor {}
+set eco_port_hold_floor 14.0
 
 # Hold in ps that the ECO raises every end to, in each mode: empty for none
-set eco_hold_floor {}
+set eco_hold_floor 6.0
