@@ -47,8 +47,8 @@ The three clocks are asynchronous to each other in functional mode. Each tree
 is built to 380 ps of insertion delay at SS, counted as the mean clock arrival
 at the tree's port registers from an edge at the input of the clock pin's
 driver, which the port timing takes to be a ``BUFx4_ASAP7_75t_R``. The table
-gives the means of the release 2.0 run on extracted wires (from the project's
-timing report). The framer's tree must arrive at its own registers within
+gives the means of release 2.2's block on extracted wires (run 73, from the
+project's timing report). The framer's tree must arrive at its own registers within
 10 ps of the ``clk_core`` figure at each corner, and the SerDes and the
 management bus are taken to be clocked the same way for ``clk_rx`` and
 ``clk_reg``.
@@ -63,19 +63,19 @@ management bus are taken to be clocked the same way for ``clk_rx`` and
      - FF
    * - ``clk_core``
      - 265
-     - 377.4 ps
-     - 281.5 ps
-     - 228.4 ps
+     - 378.8 ps
+     - 282.6 ps
+     - 229.7 ps
    * - ``clk_rx``
      - 160
-     - 377.8 ps
-     - 277.0 ps
-     - 222.2 ps
+     - 377.1 ps
+     - 281.6 ps
+     - 229.7 ps
    * - ``clk_reg``
      - 405
-     - 378.6 ps
-     - 282.1 ps
-     - 228.6 ps
+     - 380.2 ps
+     - 285.2 ps
+     - 233.0 ps
 
 No framer latency at TT and FF is given in the plan, so the TT and FF figures
 above are the ones that the framer's owner must match. A shorter framer tree
@@ -96,7 +96,8 @@ added on its data at the chip level.
 
 In the scan modes one scan clock drives all three clock pins together, from
 one source, at 200 MHz in shift and 100 MHz in capture. The three tree means
-lie within 0.8 ps of each other at SS.
+lie within 4.2 ps of each other at SS in the block and within 3.2 ps in the
+derivative.
 
 Port timing
 -----------
@@ -136,9 +137,9 @@ The models follow the delay rules of flat timing at sign-off, which times the
 inputs of a gate that carry one signal one at a time. Where two inputs of one
 gate share a net, the timer of the layout flow counts them as switching
 together, which makes such a gate faster on its early paths, and the layout's
-hold repair counts that faster figure. The models do not: on the derivative's
-``reg_addr[15]`` that timer reads the SS hold arc 17.6 ps higher than the
-model and flat sign-off timing do (run record North-south derivative, section
+hold repair counts that faster figure. The models do not: on release 2.1's derivative,
+that timer read the SS hold arc of ``reg_addr[15]`` 17.6 ps higher than the
+model and flat sign-off timing did (run record North-south derivative, section
 Timing model). If your top's timer counts inputs that switch together, give
 the ``reg_`` inputs that much more hold margin than the model asks for.
 
@@ -199,7 +200,7 @@ every M9 strap of both nets, at least every 20 um along each strap. The
 block's static IR-drop analysis feeds each net along its M9 straps, with
 2 mW for each deskew memory and 4 mW for each payload memory and the standard
 cells at the sustained workload's activity, and keeps the drop within 3% of
-the supply on each rail. The release run of release 2.0 read 1.70% on VDD and 1.66% on VSS.
+the supply on each rail. The block's record run of release 2.2 read 1.59% on VDD and 1.62% on VSS.
 Your grid's drop to the straps adds to the block's, so budget it from the
 chip's own limit less the block's figure. The power and IR-drop figures rest
 on the stated memory power and the memories' typical-only views, and are
@@ -253,6 +254,21 @@ chains are longer and their order is new. The 16 scan outputs now stand on the
 south edge between x = 99.7 and 122.2 um. Take the chain lengths, order and
 output polarity from the netlist.
 
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 changes the mapped signal in two ways, with ``ID`` still at
+0x474D5002 and the register map, ports, outline, pin sides and clock targets
+of release 2.0. A change of Cm by one now sends the previous Cm with its I or
+D bits inverted, as ITU-T G.709 Annex D gives it, where release 2.0 and 2.1
+inverted the new value, so a demapper built for Annex D reads release 2.2
+correctly and the earlier ones one off after each change. The mapped stream
+also keeps its pace across switches between the replacement signal and the
+client (interface, section Replacement signal). Use the chip's own
+identification to tell the releases apart. Both levels were laid out again,
+so every view is new: read all the views of release 2.2 in place of the old
+ones, and take the scan chains' lengths and order from the new netlists.
+
 North-south derivative
 ----------------------
 
@@ -292,7 +308,8 @@ LEVEL=gmp_mapper_ns`` builds the same set of views as the block's into
 signoff LEVEL=gmp_mapper_ns`` includes it.
 
 Its trees are built to the same 380 ps at SS. The means at the port
-registers of its final layout (run 66, from the project's timing report):
+registers of its final layout (run 69, read again in the record run 72, from
+the project's timing report):
 
 .. list-table::
    :header-rows: 1
@@ -304,25 +321,24 @@ registers of its final layout (run 66, from the project's timing report):
      - FF
    * - ``clk_core``
      - 265
-     - 387.7 ps
-     - 288.9 ps
-     - 235.0 ps
+     - 385.0 ps
+     - 287.0 ps
+     - 233.3 ps
    * - ``clk_rx``
      - 160
-     - 379.8 ps
-     - 298.1 ps
-     - 255.0 ps
+     - 380.0 ps
+     - 284.0 ps
+     - 231.6 ps
    * - ``clk_reg``
      - 405
-     - 387.6 ps
-     - 289.6 ps
-     - 235.4 ps
+     - 385.1 ps
+     - 292.4 ps
+     - 240.4 ps
 
-``clk_rx`` arrives about 20 ps later than ``clk_core`` at TT and FF in the
-derivative, against within 6 ps in the block, so a chip that hosts both must
-take each level's own table. Its timing models agree with flat timing within
-1 ps on every arc at SS, TT and FF, as the block's do. Its worst hold at
-sign-off is +4.8 ps on a client input and +5.2 ps between registers (the
-block's, +8.0 ps), so time it flat at your top before relying on the models
-alone for hold: flat timing there can read hold inside a block some ps worse
-than the block's own sign-off.
+The derivative's means lie up to 7 ps above the block's at TT and FF, so a
+chip that hosts both must take each level's own table. Its timing models
+agree with flat timing within 1.0 ps on every arc at SS, TT and FF, and the
+block's within 0.8 ps. Its worst hold at sign-off is +7.6 ps (the block's,
++6.7 ps), each on a scan chain link, so time it flat at your top before
+relying on the models alone for hold: flat timing there can read hold inside
+a block some ps worse than the block's own sign-off.

@@ -1536,22 +1536,22 @@ and delay rules of release 2.0 stay as they are.
 Figures
 ~~~~~~~
 
-The derivative's final layout is run 66 of the run record North-south
-derivative (run 59 with the ECO's hold floors), and its sign-off figures are
-those of the release run of release 2.1 in the README. At placement, each
+The derivative's final layout is run 69 of the run record JC bytes and switch
+pacing, and its sign-off figures are those of the record run 72 in the
+README. At its first placement (run record North-south derivative), each
 bank-to-reorder path group on ``clk_core`` met timing with slack to spare,
 none worse than the block's same group by more than 0.2 ps (deskew read data
 +216.8 ps, read controls +83.4 ps, lane status +97.4 ps), so the reorder
-stage stays where the RTL puts it. The hold cells take 5.29% of the cell area
-and ``clk_rx`` skew at SS is 33.7 ps, against 5.87% and 56.9 ps on the
-block. The derivative's repairs after the tree stage mend misses only once
-its hold cells come within 0.6% of a 5.4% budget; the ECO then pads the ends
+stage stays where the RTL puts it. The hold cells take 5.62% of the cell area
+and ``clk_rx`` skew at SS is 26.7 ps, against 5.35% and 25.4 ps on the
+block. Both levels' repairs after the tree stage mend misses only once their
+hold cells come within 0.6% of a 5.4% budget, and the ECO then pads the ends
 of input ports' paths under 14 ps at FF in any mode and every other end
-under 6 ps, one buffer each. Its worst hold is +6.0 ps at FF in the
-project's timer, against +8.5 ps on the block, and the sign-off command
-reads +4.8 ps, on ``rx_data[41]`` into ``u_rx_demux`` at FF in the scan modes,
-and +5.2 ps in ``func``. Its record run (run 67) read 165.00 mW, setup
-+66.2 ps and an IR drop of 1.98% on VDD and 1.70% on VSS.
+under 6 ps, one buffer each. The derivative's worst hold is +8.0 ps at FF in
+the project's timer, against +7.3 ps on the block, and the sign-off command
+reads +7.6 ps, on a scan chain link in the packer at FF. Its record run
+(run 72) read 164.87 mW, setup +62.8 ps and an IR drop of 1.98% on VDD and
+1.72% on VSS.
 
 Flow
 ----

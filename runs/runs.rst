@@ -5,7 +5,7 @@ Each row is one run of the flow at full size. Slack is at SS with 5% OCV and
 the clock uncertainty, setup on ``clk_core`` unless a note says otherwise,
 hold on ideal clocks before the clock tree and at FF after it. From run 7 on,
 slack is the ECO stage's, on extracted wires, and DRC is the count of router
-violations; sign-off runs 9, 12, 14, 16, 18, 24, 25, 29, 30, 32, 33, 39, 41, 42, 48, 56, 58, 60, 61, 63, 67 and 68 are in the records. Area is the placed standard
+violations; sign-off runs 9, 12, 14, 16, 18, 24, 25, 29, 30, 32, 33, 39, 41, 42, 48, 56, 58, 60, 61, 63, 67, 68, 72 and 73 are in the records. Area is the placed standard
 cell and macro area. The commit is the one whose files made the run.
 
 .. list-table::
@@ -533,41 +533,6 @@ cell and macro area. The commit is the one whose files made the run.
      - block 19, derivative 6
      - 0
      - 
-
-Records of the runs that decided something:
-
-* ``runs/01_first_synthesis.rst``: cell count by unit and the sizing parameter
-* ``runs/02_floorplan_62.rst``: the lane bank at 62% and its rearrangement
-* ``runs/03_first_clock_tree.rst``: the first clock tree, its slack and hold
-  buffers
-* ``runs/04_mutants.rst``: the mutant survivors and the bench checks that answer
-  them
-* ``runs/05_routing.rst``: the clock trees of run 6, the store pins that the
-  router could not reach (runs 7 and 8) and the hold cells
-* ``runs/06_first_signoff.rst``: the first whole sign-off run (run 9, on the
-  layout of run 8) and the fixes it called for
-* ``runs/07_closure.rst``: the later sign-off runs, the hold-cell share, the
-  IR drop, the ECO and RTL freeze
-* ``runs/08_floorplan_units.rst``: where each unit places, the lanes against
-  their tiles, and a placement trial that weights the lane nets
-* ``runs/09_insertion_delay.rst``: why the extracted trees came out short of
-  380 ps, and the fix (runs 19 to 23)
-* ``runs/10_release.rst``: the release runs from fresh clones (runs 24 and
-  25, release 1.0, and run 30, release 1.1)
-* ``runs/11_spares.rst``: the spare cluster grid, the outline frozen against
-  the revision ties, the 1.1 layout and its record (runs 26 to 29)
-* ``runs/12_metal_change.rst``: revision 0x02 as a metal-only change, its
-  budget, routing, equivalence proof, record and release runs (runs 31 to 33)
-* ``runs/15_derivative.rst``: the north-south derivative, its floorplan,
-  first placement against the block's, the hold-cell runs and the final
-  layout (runs 43 to 59), its record and release runs, and the timing
-  model's joint-input gap (run 62)
-* ``runs/13_power.rst``: release 2.0, the memory gates on the clock trees,
-  the power they recover, the global-routing overflow and the input-port
-  buffers (runs 34 to 40), and the record and release runs (41 and 42)
-* ``runs/14_tight_figures.rst``: the ``clk_rx`` sinks that set the skew of
-  release 2.0 and the endpoints that its hold cells pad, read on the final
-  database of run 42
    * - 62 both levels, timing models with joint-input timing off
      - 89befdb
      - hand-off of both levels on the layouts of runs 42 and 59: every model arc within 1 ps of flat timing
@@ -631,4 +596,86 @@ Records of the runs that decided something:
      - block 19, derivative 6
      - 0
      - 
+   * - 69 new RTL (Annex D JC bytes, switch pacing), both levels
+     - 4d29b2f
+     - GDS of both, timing reports: the block's hold cells over the limit
+     - block +23.2; derivative +50.6
+     - 0
+     - block +8.9 (FF); derivative +8.0
+     - 
+     - 0
+     - 
+   * - 70 write gates under the clk_rx root, both levels
+     - bc577ac with the block's run-69 level settings
+     - GDS of both, timing reports: the block's hold cells at 6.18%; the derivative's DEF as run 69
+     - block +13.7; derivative +50.6
+     - 0
+     - block +7.8 (FF); derivative +8.0
+     - 
+     - 0
+     - 
+   * - 71 block with the hold-cell budget and ECO hold floors
+     - bc577ac
+     - GDS, timing report: every limit met, hold cells 5.35%
+     - +19.8
+     - 0
+     - +7.3 (FF)
+     - 
+     - 0
+     - 
+   * - 72 derivative, record run
+     - bc577ac
+     - whole sign-off with --record: SIGNOFF PASS, 28 passed; every own part passed
+     - +50.6; sign-off +62.8
+     - 0
+     - +8.0 (FF); sign-off +7.6
+     - 2, then 8 after repair
+     - 0
+     - 
+   * - 73 block, record run
+     - bc577ac
+     - whole sign-off with --record: SIGNOFF PASS, 28 passed; every own part passed
+     - +19.8; sign-off +27.9
+     - 0
+     - +7.3 (FF); sign-off +6.7
+     - 22, then 4 after repair
+     - 0
+     - 
 
+Records of the runs that decided something:
+
+* ``runs/01_first_synthesis.rst``: cell count by unit and the sizing parameter
+* ``runs/02_floorplan_62.rst``: the lane bank at 62% and its rearrangement
+* ``runs/03_first_clock_tree.rst``: the first clock tree, its slack and hold
+  buffers
+* ``runs/04_mutants.rst``: the mutant survivors and the bench checks that answer
+  them
+* ``runs/05_routing.rst``: the clock trees of run 6, the store pins that the
+  router could not reach (runs 7 and 8) and the hold cells
+* ``runs/06_first_signoff.rst``: the first whole sign-off run (run 9, on the
+  layout of run 8) and the fixes it called for
+* ``runs/07_closure.rst``: the later sign-off runs, the hold-cell share, the
+  IR drop, the ECO and RTL freeze
+* ``runs/08_floorplan_units.rst``: where each unit places, the lanes against
+  their tiles, and a placement trial that weights the lane nets
+* ``runs/09_insertion_delay.rst``: why the extracted trees came out short of
+  380 ps, and the fix (runs 19 to 23)
+* ``runs/10_release.rst``: the release runs from fresh clones (runs 24 and
+  25, release 1.0, and run 30, release 1.1)
+* ``runs/11_spares.rst``: the spare cluster grid, the outline frozen against
+  the revision ties, the 1.1 layout and its record (runs 26 to 29)
+* ``runs/12_metal_change.rst``: revision 0x02 as a metal-only change, its
+  budget, routing, equivalence proof, record and release runs (runs 31 to 33)
+* ``runs/15_derivative.rst``: the north-south derivative, its floorplan,
+  first placement against the block's, the hold-cell runs and the final
+  layout (runs 43 to 59), its record and release runs, and the timing
+  model's joint-input gap (run 62)
+* ``runs/13_power.rst``: release 2.0, the memory gates on the clock trees,
+  the power they recover, the global-routing overflow and the input-port
+  buffers (runs 34 to 40), and the record and release runs (41 and 42)
+* ``runs/14_tight_figures.rst``: the ``clk_rx`` sinks that set the skew of
+  release 2.0 and the endpoints that its hold cells pad, read on the final
+  database of run 42
+* ``runs/16_switches.rst``: the JC bytes of Annex D and the pacing of the
+  mapped stream across a switch, the new layouts of both levels (runs 69 to
+  71), and the record and release runs (runs 72 to 74)
