@@ -226,3 +226,27 @@ arriving blocks (``u_deskew_ctrl.arrivals[1]`` to ``[3]``), rest on 20,000
 random cycles instead of a proof. The project's own equivalence proof passed
 on both. The mutant survivors are the same five as in release 2.1 (13,
 91, 92, 104 and 105).
+
+Release run
+-----------
+
+Run 74 was ``make release`` in a fresh clone of 5e0f44b, with an empty
+``build/`` and home folder and the locked limits and bench beside it, both
+levels side by side at six sign-off threads each. It ended with status 0 in
+29 minutes:
+
+::
+
+   gmp_mapper: SIGNOFF PASS gmp_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   gmp_mapper: signoff: every part passed
+   gmp_mapper_ns: SIGNOFF PASS gmp_mapper_ns: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   gmp_mapper_ns: signoff: every part passed
+
+The synthesized netlist (sha256 33b3ebb8…), the final DEFs (block
+491af91a…, derivative a8b6b26b…) and the final netlists (2fa19486…,
+47f5305c…) equal those of runs 71 and 69, and every sign-off figure equals
+the record runs'. The hold reports in ``doc/`` are this run's.
+
+CI at the release commit, alone on the machine in a fresh clone with an empty
+home folder, passed all 53 steps in 12 minutes 9 seconds, the derivative's
+early sign-off (``early-ns``) in 6 minutes 12 seconds.

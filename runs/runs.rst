@@ -5,7 +5,7 @@ Each row is one run of the flow at full size. Slack is at SS with 5% OCV and
 the clock uncertainty, setup on ``clk_core`` unless a note says otherwise,
 hold on ideal clocks before the clock tree and at FF after it. From run 7 on,
 slack is the ECO stage's, on extracted wires, and DRC is the count of router
-violations; sign-off runs 9, 12, 14, 16, 18, 24, 25, 29, 30, 32, 33, 39, 41, 42, 48, 56, 58, 60, 61, 63, 67, 68, 72 and 73 are in the records. Area is the placed standard
+violations; sign-off runs 9, 12, 14, 16, 18, 24, 25, 29, 30, 32, 33, 39, 41, 42, 48, 56, 58, 60, 61, 63, 67, 68, 72, 73 and 74 are in the records. Area is the placed standard
 cell and macro area. The commit is the one whose files made the run.
 
 .. list-table::
@@ -639,6 +639,15 @@ cell and macro area. The commit is the one whose files made the run.
      - 0
      - +7.3 (FF); sign-off +6.7
      - 22, then 4 after repair
+     - 0
+     - 
+   * - 74 release 2.2, fresh clone, release bars, both levels
+     - 5e0f44b
+     - GDS of both, whole sign-off of both with --release, hand-off: SIGNOFF PASS for both, 29 passed each; every own part of both passed
+     - block +19.8, sign-off +27.9; derivative +50.6, sign-off +62.8
+     - 0
+     - block +7.3 (FF), sign-off +6.7; derivative +8.0, sign-off +7.6
+     - block 4, derivative 8
      - 0
      - 
 
