@@ -417,7 +417,9 @@ After a core reset the mapper primes the store. The first frame after reset
 carries Cm = 0 and announces Cm = 0 for the next. While priming, the
 replacement signal fills the store until F reaches 128 and then pauses. The
 blocks already in the replacement generator and the packer still enter, so F
-stops at 132 words. The first decision that sees F ≥ 128 announces 941. Priming
+stops at 132 words (every priming after a core reset in the bench's runs
+``replacement``, ``resets``, ``workload`` and ``store``, on the RTL of
+release 2.2). The first decision that sees F ≥ 128 announces 941. Priming
 ends when the frame that carries that Cm begins, and the replacement stays
 paused until then, since the frame in progress still carries Cm = 0.
 
