@@ -273,14 +273,17 @@ Release 2.3
 ~~~~~~~~~~~
 
 Release 2.3 changes only the pacing of the replacement signal, with ``ID``
-still at 0x474D5002 and the register map, ports, outline, pin sides and
-clock targets of release 2.0. While every lane is locked, the replacement now
-follows the client's own rate instead of 103.125 Gb/s, so across switches the
-mapped stream carries what the client sent whatever the lanes' skews. A
-forced replacement longer than 4,095 core cycles, priming and an unlocked
-lane still run at 103.125 Gb/s (interface, section Replacement signal). Both
-levels were laid out again: read all the views of release 2.3 in place of
-release 2.2's, and take the scan chains from the new netlists.
+still at 0x474D5002 and the register map, ports, outline, pin sides and clock
+targets of release 2.0. While every stream is in marker lock, the replacement
+now follows the client's own rate instead of 103.125 Gb/s, so across a forced
+replacement and a realignment on request or after a round with markers on some
+lanes only the mapped stream carries what the client sent whatever the lanes'
+skews; a client reset may leave the payload store's fill away from where a
+steady client would leave it. A forced replacement longer than 4,095 core
+cycles, priming and a stream out of marker lock still run at 103.125 Gb/s
+(interface, section Replacement signal). Both levels were laid out again: read
+all the views of release 2.3 in place of release 2.2's, and take the scan
+chains from the new netlists.
 
 Release 2.4
 ~~~~~~~~~~~

@@ -339,28 +339,38 @@ reaches, makes one block due (1.108 blocks a cycle, 1,410 MHz × 66 bits).
 The change between the replacement and the client comes between two blocks.
 Each client part starts with a marker group, a whole round read from the deskew
 stores at once. The stores go on reading the client's rounds while the
-replacement is mapped. While every lane is locked, the replacement follows the
-client: it sends one block for each client block that reaches the deskew stores
-and is not mapped. It keeps its own pace of 103.125 Gb/s instead in these
-cases:
+replacement is mapped. While every stream is in marker lock, the replacement
+follows the client: it sends one block for each client block that reaches the
+deskew stores and is not mapped. It keeps its own pace of 103.125 Gb/s instead
+in these cases:
 
 * while the store primes;
-* while any lane is unlocked, and for up to 36 core cycles after the last lane
-  locks again;
+* while any stream is out of marker lock, and for up to 36 core cycles after
+  the core sees the last stream gain marker lock;
 * in a forced replacement, once 4,095 core cycles (2.9 us) have passed without
   the client, so that a long one runs at 103.125 Gb/s.
 
 A client part takes blocks that reached the stores before it started and may
 leave blocks in them at its end, so after a switch the replacement may pause,
-or send two blocks a cycle, until it has held back or made up the difference.
-A switch therefore leaves the payload store's fill where a steady client would
+or send two blocks a cycle, until it has held back or made up the difference. A
+switch therefore leaves the payload store's fill where a steady client would
 leave it, at both values of P, for ``FORCE_REPLACEMENT`` set and cleared at any
-time, for realignment and for a client reset, and for any lane skews that the
-deskew stores absorb. A client reset counts no block for the write pointers'
-return to zero. When the client's blocks come faster than the replacement can
-carry them, as before a deskew store overflow, the replacement keeps its own
-pace until the next client part, and no more than 8 of those blocks are made
-up.
+time, for a realignment on request or after a round with markers on some lanes
+only, and for any lane skews that the deskew stores absorb. A client reset
+counts no block for the write pointers' return to zero, but it may leave the
+fill away from there, and the Cm decisions take the difference back, as they do
+any other change of the fill. In the front chain's unit bench on release 2.4's
+RTL, at both values of P (specification, section Verification; run record
+Client reset and the payload store's fill), a single reset moved the fill by
+-29 to +19 blocks (-15.0 to +9.8 data words) with the lanes unskewed, whose
+twenty blocks of a round arrive together, and by less than 10 blocks either way
+on four sets of skewed lanes. Over each run of 60 to 400 resets the mean was
+-0.2 to -1.0 block a reset. A stream that loses marker lock keeps the
+replacement at its own pace until the stream is in marker lock again, as a
+client reset does, and the fill that this leaves was not measured. When the
+client's blocks come faster than the replacement can carry them, as before a
+deskew store overflow, the replacement keeps its own pace until the next client
+part, and no more than 8 of those blocks are made up.
 
 Mapped stream
 -------------

@@ -60,28 +60,33 @@ mapped stream thus carries exactly the blocks that reached the stores, and the
 replacement stands in one for one for each block that the stores drop, less
 those that a client part took before its start.
 
-The generator keeps its own pace while the store primes, while any lane is
-unlocked, and in a forced replacement once 4,095 cycles have passed without the
-client. A change of pace that fell at a fixed point of the lanes' blocks would
-add the same error at every switch. These changes fall at a register write, a
-store event or a loss of lock, which have no such point, but the last lane
-locks again at a marker. After a relock the arrivals therefore count only from
-the next wrap of a free-running count of 36 cycles (two lane block times), which
-spreads the change evenly over the lanes' blocks. No switch then adds an amount
-that depends on the lanes' skews. A lane's arrival flag counts a step of one of the
-synchronized write pointer while the lane is locked, so the pointer's return
-to zero at a client reset counts nothing.
+The generator keeps its own pace while the store primes, while any stream is
+out of marker lock, and in a forced replacement once 4,095 cycles have passed
+without the client. A change of pace that fell at a fixed point of the lanes'
+blocks would add the same error at every switch. These changes fall at a
+register write, a store event or a loss of marker lock, which have no such
+point, but the last stream gains marker lock again at a marker. After that the
+arrivals therefore count only from the next wrap of a free-running count of 36
+cycles (two lane block times), which spreads the change evenly over the lanes'
+blocks. No switch by ``FORCE_REPLACEMENT`` or by a realignment on request or
+after a round with markers on some lanes only then adds an amount that depends
+on the lanes' skews. A relock after a client reset may still leave the payload
+store's fill away from where a steady client would leave it, which the Cm loop
+takes back (interface, section Replacement signal). A lane's arrival flag
+counts a step of one of the synchronized write pointer while the lane's stream
+is in marker lock, so the pointer's return to zero at a client reset counts
+nothing.
 
 The balance is held between -64 and +40. A burst of arrivals from all twenty
 lanes at once lifts it by 20 for a few cycles. A balance that stays above +8
-for 31 cycles of the replacement, or a deskew store overflow while every lane is
-locked, means that the client's blocks come faster than the stores or the
-replacement can carry them. The balance is then held at +8 and the replacement
-keeps its own pace until the next client part, so the blocks beyond are not
-made up. At P = 1 the generator never offers two blocks in two successive
-cycles, because two blocks leave 4 bits more than the one word a cycle takes
-out, and a run of pairs ahead of a client round would overfill the packer's
-residue of 176 bits.
+for 31 cycles of the replacement, or a deskew store overflow while every stream
+is in marker lock, means that the client's blocks come faster than the stores
+or the replacement can carry them. The balance is then held at +8 and the
+replacement keeps its own pace until the next client part, so the blocks beyond
+are not made up. At P = 1 the generator never offers two blocks in two
+successive cycles, because two blocks leave 4 bits more than the one word a
+cycle takes out, and a run of pairs ahead of a client round would overfill the
+packer's residue of 176 bits.
 
 Units and pipeline
 ------------------
@@ -314,7 +319,9 @@ from one side of the even rate to the other. The 128 words on either side of
 the threshold cover any pattern whose count stays within 55 words of the even
 rate. A swing of 110 frame words carries up to 108 data words, and with a round
 of 10.3 words and the loop's swing of about one word the fill stays within 128
-words of the threshold.
+words of the threshold, with 8.7 words to spare. The band is derived for a
+steady client: a single client reset can move the fill by more than those 8.7
+words until the loop has taken it back (interface, section Replacement signal).
 
 After a core reset the store primes. The replacement signal reaches the
 threshold in 224 cycles, well inside the first frame, so the decision at the
@@ -1960,8 +1967,8 @@ counted only while the client is mapped, two blocks in successive cycles at
 P = 1, no dither after a relock, and no own pace in a long forced replacement.
 A deskew lane that counts a reset's return of its write pointer as arrivals
 cannot be seen at the chain's ports, because the replacement keeps its own
-pace while a lane is unlocked. The deskew lane's bench checks that the arrival
-pulses count every block written and none at a reset.
+pace while a stream is out of marker lock. The deskew lane's bench checks that
+the arrival pulses count every block written and none at a reset.
 
 The lane deskew protocol and the Cm hand-off are model-checked in Murphi
 before their RTL is written. You run both with ``make model``, which CI does

@@ -894,3 +894,6 @@ Records of the runs that decided something:
   release 2.3, the scrambler's registers, the channel caps in global
   placement, the block's spare search and the derivative's clock slew (runs
   86 to 94), and the record and release runs (92, 95 and 96)
+* ``runs/19_client_reset_fill.rst``: what a client reset leaves in the
+  payload store's fill, from the front chain's unit bench on release 2.4's
+  RTL, and which lock sets the replacement's pace
